@@ -1,0 +1,18 @@
+// ============================================================================
+// xtc_clock_gate.sv : integrated clock gate of the kit
+// ============================================================================
+module xtc_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  ICGx2_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (scan_en),
+    .GCLK (gclk)
+  );
+
+endmodule
