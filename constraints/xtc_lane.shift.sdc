@@ -1,0 +1,37 @@
+# ============================================================================
+# xtc_lane.shift.sdc : lane constraints in scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Shift mode: the lane clock mux passes scan_clk, the scan flops take SI, the
+# entry clock gates are forced open and the reset synchronizers are held
+# released.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# scan_clk
+# ----------------------------------------------------------------------------
+# In shift mode the top's root mux drives the lane's core_clk pin from
+# scan_clk as well, so the one shift clock enters on both pins.
+create_clock -name scan_clk -period 10000 -waveform {0 5000} [get_ports {scan_clk core_clk}]
+
+source constraints/xtc_lane.common.sdc
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Tester interface
+# ----------------------------------------------------------------------------
+# Through the top, the tester drives and strobes every data pin on scan_clk,
+# within a fifth of its period either way.
+set shift_arrival [at_mean_arrival scan_clk]
+set tester_inputs [get_ports {soft_in[*] dec_in[*] xb_agg_in[*] xb_agg_valid_in[*]
+                              coef_in[*] level_in[*] ebuf_trim_in core_rst_n scan_in[*]}]
+set tester_outputs [all_outputs]
+set_input_delay  {*}$shift_arrival -max 2000 $tester_inputs
+set_input_delay  {*}$shift_arrival -min 0    $tester_inputs
+set_output_delay {*}$shift_arrival -max 2000 $tester_outputs
+set_output_delay {*}$shift_arrival -min 0    $tester_outputs
+
