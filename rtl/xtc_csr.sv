@@ -1,0 +1,459 @@
+// ============================================================================
+// xtc_csr.sv : AXI4-Lite slave and core-side register file
+// ============================================================================
+module xtc_csr
+  import xtc_pkg::*;
+(
+  // AXI4-Lite
+  input  logic                                    axi_clk,
+  input  logic                                    axi_rst_n,
+  input  logic [11:0]                             s_axi_awaddr,
+  input  logic                                    s_axi_awvalid,
+  output logic                                    s_axi_awready,
+  input  logic [31:0]                             s_axi_wdata,
+  input  logic [3:0]                              s_axi_wstrb,
+  input  logic                                    s_axi_wvalid,
+  output logic                                    s_axi_wready,
+  output logic [1:0]                              s_axi_bresp,
+  output logic                                    s_axi_bvalid,
+  input  logic                                    s_axi_bready,
+  input  logic [11:0]                             s_axi_araddr,
+  input  logic                                    s_axi_arvalid,
+  output logic                                    s_axi_arready,
+  output logic [31:0]                             s_axi_rdata,
+  output logic [1:0]                              s_axi_rresp,
+  output logic                                    s_axi_rvalid,
+  input  logic                                    s_axi_rready,
+
+  // Core clock and resets
+  input  logic                                    core_clk,
+  input  logic                                    core_rst,
+  input  logic                                    core_rst_pending,
+
+  // Lanes
+  input  logic [LANES-1:0][STATUS_W-1:0]          ebuf_status,
+  output logic [LANES-1:0]                        ebuf_trim,
+  output logic [LEVEL_W-1:0]                      level,
+
+  // Crossbar and LMS
+  output logic                                    freeze,
+  output logic [LANES-1:0][SLOTS-1:0][2:0]        select_source,
+  output logic [LANES-1:0][SLOTS-1:0]             select_enable,
+  output logic [LANES-1:0][SLOTS-1:0]             select_change,
+  output logic                                    coef_write,
+  output logic [2:0]                              coef_write_lane,
+  output logic                                    coef_write_slot,
+  output logic [TAPS-1:0]                         coef_write_mask,
+  output logic [TAPS-1:0][COEF_W-1:0]             coef_write_data,
+  input  logic [LANES-1:0][SLOTS-1:0][TAPS-1:0][COEF_W-1:0] coef,
+  input  logic                                    busy,
+  input  logic [15:0]                             updates
+);
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // ==========================================================================
+  // AXI side: request registers
+  // ==========================================================================
+  // The request registers are written only when no request is outstanding
+  // and are never reset, so that an AXI reset alone neither repeats nor
+  // corrupts an access that the core side has already taken.
+  logic [11:2] write_address_q;
+  logic [11:2] read_address_q;
+  logic [31:0] write_data_q;
+  logic [3:0]  write_strobe_q;
+  logic        request_write_q;
+  logic        request_toggle_q;
+  logic        acknowledge_toggle_q;
+  logic        acknowledge_view_q;
+  logic        core_ready_q;
+
+  // ==========================================================================
+  // AXI side: channel state
+  // ==========================================================================
+  typedef enum logic [1:0] {
+    AXI_IDLE,
+    AXI_WAIT,
+    AXI_WRITE_RESPONSE,
+    AXI_READ_RESPONSE
+  } axi_state_t;
+
+  axi_state_t  axi_state_q;
+  logic        aw_held_q;
+  logic        w_held_q;
+  logic        ar_held_q;
+  logic        write_abort_q;
+  logic        read_abort_q;
+  logic        response_error_q;
+  logic [31:0] response_data_q;
+  logic        core_response_error_q;
+  logic [31:0] core_read_data_q;
+
+  logic accept;
+  logic aw_handshake;
+  logic w_handshake;
+  logic ar_handshake;
+  logic dispatch_ready;
+  logic dispatch_write;
+  logic dispatch_read;
+  logic acknowledged;
+  logic write_responding;
+  logic read_responding;
+  logic write_in_flight;
+  logic read_in_flight;
+
+  // core_ready_q follows the core reset pipeline, so no transfer is taken
+  // while any stage of it is asserted
+  always_ff @(posedge axi_clk) begin
+    core_ready_q       <= !core_rst_pending;
+    acknowledge_view_q <= acknowledge_toggle_q;
+  end
+
+  assign accept        = axi_rst_n && core_ready_q && axi_state_q == AXI_IDLE && acknowledge_view_q == request_toggle_q;
+  assign s_axi_awready = accept && !aw_held_q && (w_held_q || !ar_held_q);
+  assign s_axi_wready  = accept && !w_held_q && (aw_held_q || !ar_held_q);
+  assign s_axi_arready = accept && !ar_held_q && !aw_held_q && !w_held_q;
+
+  assign aw_handshake = s_axi_awvalid && s_axi_awready;
+  assign w_handshake  = s_axi_wvalid && s_axi_wready;
+  assign ar_handshake = s_axi_arvalid && s_axi_arready;
+
+  // A complete write goes before a read taken in the same cycle
+  assign dispatch_ready = core_ready_q && axi_state_q == AXI_IDLE && acknowledge_view_q == request_toggle_q;
+  assign dispatch_write = dispatch_ready && aw_held_q && w_held_q;
+  assign dispatch_read  = dispatch_ready && ar_held_q && !aw_held_q && !w_held_q;
+  assign acknowledged   = axi_state_q == AXI_WAIT && acknowledge_toggle_q == request_toggle_q;
+
+  assign write_responding = (acknowledged && request_write_q) || (dispatch_write && write_abort_q);
+  assign read_responding  = (acknowledged && !request_write_q) || (dispatch_read && read_abort_q);
+  assign write_in_flight  = aw_held_q || w_held_q || (axi_state_q == AXI_WAIT && request_write_q);
+  assign read_in_flight   = ar_held_q || (axi_state_q == AXI_WAIT && !request_write_q);
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      axi_state_q   <= AXI_IDLE;
+      aw_held_q     <= 1'b0;
+      w_held_q      <= 1'b0;
+      ar_held_q     <= 1'b0;
+      write_abort_q <= 1'b0;
+      read_abort_q  <= 1'b0;
+    end else begin
+      // Transfers caught by a core reset end with SLVERR
+      write_abort_q <= !write_responding && (write_abort_q || (!core_ready_q && write_in_flight));
+      read_abort_q  <= !read_responding && (read_abort_q || (!core_ready_q && read_in_flight));
+
+      if (aw_handshake) begin
+        aw_held_q <= 1'b1;
+      end
+      if (w_handshake) begin
+        w_held_q <= 1'b1;
+      end
+      if (ar_handshake) begin
+        ar_held_q <= 1'b1;
+      end
+
+      case (axi_state_q)
+        AXI_IDLE: begin
+          if (dispatch_write) begin
+            aw_held_q   <= 1'b0;
+            w_held_q    <= 1'b0;
+            axi_state_q <= write_abort_q ? AXI_WRITE_RESPONSE : AXI_WAIT;
+          end else if (dispatch_read) begin
+            ar_held_q   <= 1'b0;
+            axi_state_q <= read_abort_q ? AXI_READ_RESPONSE : AXI_WAIT;
+          end
+        end
+        AXI_WAIT: begin
+          if (acknowledged) begin
+            axi_state_q <= request_write_q ? AXI_WRITE_RESPONSE : AXI_READ_RESPONSE;
+          end
+        end
+        AXI_WRITE_RESPONSE: begin
+          if (s_axi_bready) begin
+            axi_state_q <= AXI_IDLE;
+          end
+        end
+        default: begin
+          if (s_axi_rready) begin
+            axi_state_q <= AXI_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Request toggle, cleared only while the core side follows it in reset
+  always_ff @(posedge axi_clk) begin
+    if (!core_ready_q) begin
+      request_toggle_q <= 1'b0;
+    end else if (dispatch_write && !write_abort_q) begin
+      request_toggle_q <= !request_toggle_q;
+    end else if (dispatch_read && !read_abort_q) begin
+      request_toggle_q <= !request_toggle_q;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (aw_handshake) begin
+      write_address_q <= s_axi_awaddr[11:2];
+    end
+    if (w_handshake) begin
+      write_data_q   <= s_axi_wdata;
+      write_strobe_q <= s_axi_wstrb;
+    end
+    if (ar_handshake) begin
+      read_address_q <= s_axi_araddr[11:2];
+    end
+    if (dispatch_write) begin
+      request_write_q <= 1'b1;
+    end else if (dispatch_read) begin
+      request_write_q <= 1'b0;
+    end
+  end
+
+  // Response registers
+  logic acknowledge_error;
+  logic abort_response;
+
+  assign acknowledge_error = core_response_error_q || !core_ready_q || (request_write_q ? write_abort_q : read_abort_q);
+  assign abort_response    = (dispatch_write && write_abort_q) || (dispatch_read && read_abort_q);
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      response_error_q <= 1'b0;
+      response_data_q  <= '0;
+    end else if (acknowledged) begin
+      response_error_q <= acknowledge_error;
+      response_data_q  <= (request_write_q || acknowledge_error) ? '0 : core_read_data_q;
+    end else if (abort_response) begin
+      response_error_q <= 1'b1;
+      response_data_q  <= '0;
+    end
+  end
+
+  assign s_axi_bvalid = axi_state_q == AXI_WRITE_RESPONSE;
+  assign s_axi_bresp  = response_error_q ? RESP_SLVERR : RESP_OKAY;
+  assign s_axi_rvalid = axi_state_q == AXI_READ_RESPONSE;
+  assign s_axi_rresp  = response_error_q ? RESP_SLVERR : RESP_OKAY;
+  assign s_axi_rdata  = response_data_q;
+
+  // ==========================================================================
+  // Core side: handshake
+  // ==========================================================================
+  // The request registers are launched on axi_clk and taken on the next
+  // core_clk edge (core_clk / 2, edge aligned), so the toggle needs no
+  // synchronizer. In reset the core side follows the toggle and answers
+  // with SLVERR, so nothing that arrived before or during the reset runs
+  // after it.
+  logic        request_seen_q;
+  logic        access_q;
+  logic        access_write;
+  logic        access_error;
+  logic [31:0] read_value;
+
+  always_ff @(posedge core_clk) begin
+    request_seen_q <= request_toggle_q;
+    if (core_rst_pending) begin
+      access_q              <= 1'b0;
+      acknowledge_toggle_q  <= request_toggle_q;
+      core_response_error_q <= 1'b1;
+      core_read_data_q      <= '0;
+    end else begin
+      access_q <= request_toggle_q != request_seen_q;
+      if (access_q) begin
+        acknowledge_toggle_q  <= request_seen_q;
+        core_response_error_q <= access_error;
+        core_read_data_q      <= access_error ? '0 : read_value;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Core side: address decode
+  // ==========================================================================
+  localparam logic [9:0] WORD_ID      = 10'h000;
+  localparam logic [9:0] WORD_CTRL    = 10'h001;
+  localparam logic [9:0] WORD_STATUS  = 10'h002;
+  localparam logic [9:0] WORD_LEVELS  = 10'h003;
+  localparam logic [9:0] WORD_TRIM    = 10'h004;
+  localparam logic [9:0] WORD_SLIP    = 10'h005;
+  localparam logic [9:0] WORD_RUNNING = 10'h006;
+
+  logic [9:0] word;
+  logic [2:0] lane_index;
+  logic       slot_index;
+  logic       is_id;
+  logic       is_ctrl;
+  logic       is_status;
+  logic       is_levels;
+  logic       is_trim;
+  logic       is_slip;
+  logic       is_running;
+  logic       is_ebstat;
+  logic       is_sel;
+  logic       is_coef;
+  logic       coef_slot_active;
+
+  assign word         = request_write_q ? write_address_q : read_address_q;
+  assign access_write = access_q && request_write_q;
+
+  assign is_id      = word == WORD_ID;
+  assign is_ctrl    = word == WORD_CTRL;
+  assign is_status  = word == WORD_STATUS;
+  assign is_levels  = word == WORD_LEVELS;
+  assign is_trim    = word == WORD_TRIM;
+  assign is_slip    = word == WORD_SLIP;
+  assign is_running = word == WORD_RUNNING;
+  assign is_ebstat  = word[9:3] == 7'h01;
+  assign is_sel     = word[9:3] == 7'h02;
+  assign is_coef    = word[9:4] == 6'h02;
+
+  // EBSTAT and SEL index the lane by word[2:0], COEF by word[3:1] and word[0]
+  assign lane_index = is_coef ? word[3:1] : word[2:0];
+  assign slot_index = word[0];
+
+  assign coef_slot_active = select_enable[lane_index][slot_index] && select_source[lane_index][slot_index] != lane_index;
+
+  always_comb begin
+    access_error = 1'b0;
+    if (!(is_id || is_ctrl || is_status || is_levels || is_trim || is_slip || is_running || is_ebstat || is_sel || is_coef)) begin
+      access_error = 1'b1;
+    end else if (request_write_q && is_coef && !(freeze && coef_slot_active)) begin
+      access_error = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Core side: registers
+  // ==========================================================================
+  logic [7:0]       inner_q;
+  logic [7:0]       outer_q;
+  logic [LANES-1:0] slip_q;
+  logic [LANES-1:0] slip_pulse;
+  logic [LANES-1:0] slip_clear;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      freeze    <= 1'b1;
+      inner_q   <= 8'd32;
+      outer_q   <= 8'd96;
+      ebuf_trim <= '0;
+    end else if (access_write) begin
+      if (is_ctrl && write_strobe_q[0]) begin
+        freeze <= write_data_q[0];
+      end
+      if (is_levels && write_strobe_q[0]) begin
+        inner_q <= write_data_q[7:0];
+      end
+      if (is_levels && write_strobe_q[1]) begin
+        outer_q <= write_data_q[15:8];
+      end
+      if (is_trim && write_strobe_q[0]) begin
+        ebuf_trim <= write_data_q[LANES-1:0];
+      end
+    end
+  end
+
+  assign level = {outer_q, inner_q};
+
+  // Sticky slip flags, a new slip wins over a clear in the same cycle
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      slip_pulse[lane] = ebuf_status[lane][4];
+      slip_clear[lane] = access_write && is_slip && write_strobe_q[0] && write_data_q[lane];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      slip_q <= '0;
+    end else begin
+      slip_q <= (slip_q & ~slip_clear) | slip_pulse;
+    end
+  end
+
+  // Crossbar selects: a write that changes a slot's source or enable reports
+  // the change to the LMS, which clears the slot's coefficients
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        select_change[lane][slot] = access_write && is_sel && word[2:0] == 3'(lane) && write_strobe_q[slot] && write_data_q[8 * slot +: 4] != {select_enable[lane][slot], select_source[lane][slot]};
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (core_rst) begin
+          select_source[lane][slot] <= '0;
+          select_enable[lane][slot] <= 1'b0;
+        end else if (select_change[lane][slot]) begin
+          select_source[lane][slot] <= write_data_q[8 * slot +: 3];
+          select_enable[lane][slot] <= write_data_q[8 * slot + 3];
+        end
+      end
+    end
+  end
+
+  // Coefficient writes go to the store in the LMS
+  always_comb begin
+    coef_write      = access_write && is_coef && !access_error;
+    coef_write_lane = word[3:1];
+    coef_write_slot = word[0];
+    for (int tap = 0; tap < TAPS; tap++) begin
+      coef_write_mask[tap] = write_strobe_q[tap];
+      coef_write_data[tap] = write_data_q[8 * tap +: COEF_W];
+    end
+  end
+
+  // ==========================================================================
+  // Core side: read data
+  // ==========================================================================
+  logic [31:0] coef_word;
+
+  always_comb begin
+    coef_word = '0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      coef_word[8 * tap +: 8] = 8'(signed'(coef[lane_index][slot_index][tap]));
+    end
+  end
+
+  always_comb begin
+    read_value = '0;
+    if (is_id) begin
+      read_value = 32'h5854_4300 + 32'(TAPS);
+    end
+    if (is_ctrl) begin
+      read_value = {31'b0, freeze};
+    end
+    if (is_status) begin
+      read_value = {updates, 15'b0, busy};
+    end
+    if (is_levels) begin
+      read_value = {16'b0, outer_q, inner_q};
+    end
+    if (is_trim) begin
+      read_value = {24'b0, ebuf_trim};
+    end
+    if (is_slip) begin
+      read_value = {24'b0, slip_q};
+    end
+    if (is_running) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_value[lane] = ebuf_status[lane][3];
+      end
+    end
+    if (is_ebstat) begin
+      read_value = {28'b0, ebuf_status[lane_index][3:0]};
+    end
+    if (is_sel) begin
+      read_value = {20'b0, select_enable[lane_index][1], select_source[lane_index][1], 4'b0, select_enable[lane_index][0], select_source[lane_index][0]};
+    end
+    if (is_coef) begin
+      read_value = coef_word;
+    end
+  end
+
+endmodule

@@ -1,0 +1,382 @@
+// ============================================================================
+// xtc_lms.sv : sign-sign LMS engine and coefficient store
+// ============================================================================
+module xtc_lms
+  import xtc_pkg::*;
+(
+  input  logic                                           core_clk,
+  input  logic                                           core_rst,
+
+  // Register file
+  input  logic                                           freeze,
+  input  logic [LANES-1:0][SLOTS-1:0][2:0]               select_source,
+  input  logic [LANES-1:0][SLOTS-1:0]                    select_enable,
+  input  logic [LANES-1:0][SLOTS-1:0]                    select_change,
+  input  logic                                           coef_write,
+  input  logic [2:0]                                     coef_write_lane,
+  input  logic                                           coef_write_slot,
+  input  logic [TAPS-1:0]                                coef_write_mask,
+  input  logic [TAPS-1:0][COEF_W-1:0]                    coef_write_data,
+  output logic                                           busy,
+  output logic [15:0]                                    updates,
+
+  // Snapshot memories
+  output logic                                           sram_write,
+  output logic [LANES-1:0][1:0]                          sram_read,
+  output logic [6:0]                                     sram_address,
+  input  logic [LANES-1:0][1:0][63:0]                    sram_data,
+
+  // Coefficients to the lanes
+  output logic [LANES-1:0][SLOTS-1:0][TAPS-1:0][COEF_W-1:0] coef
+);
+
+  localparam int LAST_ADDRESS = SNAP_DEPTH - 1;
+  localparam int TERMS        = SAMPLES / 2;
+  localparam int HISTORY      = (TAPS > 2) ? TAPS - 2 : 1;
+  localparam int COUNT_W      = 5;
+  localparam int SUM_BITS     = 13;
+  localparam int COEF_MAX     = (1 << (COEF_W - 1)) - 1;
+  localparam int COEF_MIN     = -(1 << (COEF_W - 1));
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+  // One cycle is a 128-cycle snapshot of all lanes and then one pass per
+  // victim lane over the 128 addresses. A pass reads its victim's second
+  // word and both words of each active aggressor, and drains the pipeline
+  // before the write-back. FREEZE stops everything in the next cycle.
+  logic       snapping_q;
+  logic       reading_q;
+  logic       draining_q;
+  logic [6:0] address_q;
+  logic [2:0] victim_q;
+  logic [2:0] victim_next;
+  logic       pass_start;
+  logic       pass_end;
+  logic       stage_accumulate_last_q;
+
+  assign busy       = snapping_q || reading_q || draining_q;
+  assign pass_end   = draining_q && stage_accumulate_last_q;
+  assign pass_start = (snapping_q && address_q == 7'(LAST_ADDRESS)) || (pass_end && victim_q != 3'(LANES - 1));
+  assign victim_next = snapping_q ? 3'd0 : victim_q + 3'd1;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || freeze) begin
+      snapping_q <= 1'b0;
+      reading_q  <= 1'b0;
+      draining_q <= 1'b0;
+      address_q  <= '0;
+      victim_q   <= '0;
+    end else if (!busy) begin
+      snapping_q <= 1'b1;
+      address_q  <= '0;
+    end else if (snapping_q) begin
+      address_q <= address_q + 7'd1;
+      if (address_q == 7'(LAST_ADDRESS)) begin
+        snapping_q <= 1'b0;
+        reading_q  <= 1'b1;
+        victim_q   <= victim_next;
+      end
+    end else if (reading_q) begin
+      address_q <= address_q + 7'd1;
+      if (address_q == 7'(LAST_ADDRESS)) begin
+        reading_q  <= 1'b0;
+        draining_q <= 1'b1;
+      end
+    end else if (pass_end) begin
+      draining_q <= 1'b0;
+      if (victim_q == 3'(LANES - 1)) begin
+        snapping_q <= 1'b1;
+      end else begin
+        reading_q <= 1'b1;
+        victim_q  <= victim_next;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      updates <= '0;
+    end else if (pass_end && !freeze && victim_q == 3'(LANES - 1)) begin
+      updates <= updates + 16'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Slots of the victim
+  // ==========================================================================
+  // A slot is active when it is enabled and selects another lane. Its
+  // configuration is read live, because any change discards the pass.
+  logic [SLOTS-1:0][2:0] victim_source;
+  logic [SLOTS-1:0]      victim_active;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      victim_source[slot] = select_source[victim_q][slot];
+      victim_active[slot] = select_enable[victim_q][slot] && select_source[victim_q][slot] != victim_q;
+    end
+  end
+
+  // ==========================================================================
+  // Snapshot memory control
+  // ==========================================================================
+  logic [LANES-1:0] source_needed;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      source_needed[lane] = 1'b0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        source_needed[lane] = source_needed[lane] || (victim_active[slot] && victim_source[slot] == 3'(lane));
+      end
+      sram_read[lane][0] = reading_q && source_needed[lane];
+      sram_read[lane][1] = reading_q && (source_needed[lane] || victim_q == 3'(lane));
+    end
+  end
+
+  assign sram_write   = snapping_q;
+  assign sram_address = address_q;
+
+  // ==========================================================================
+  // Stage 1: memory read
+  // ==========================================================================
+  logic                              stage_memory_valid_q;
+  logic                              stage_memory_first_q;
+  logic                              stage_memory_last_q;
+  logic [LANES-1:0]                  victim_onehot_q;
+  logic [SLOTS-1:0][LANES-1:0]       source_onehot_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || freeze) begin
+      stage_memory_valid_q <= 1'b0;
+    end else begin
+      stage_memory_valid_q <= reading_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    stage_memory_first_q <= address_q == 7'd0;
+    stage_memory_last_q  <= address_q == 7'(LAST_ADDRESS);
+    for (int lane = 0; lane < LANES; lane++) begin
+      victim_onehot_q[lane] <= victim_q == 3'(lane);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        source_onehot_q[slot][lane] <= victim_source[slot] == 3'(lane);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stage 2: read selection
+  // ==========================================================================
+  // Only the sign bit (bit 1) of each aggressor decision is kept. The
+  // previous word's last signs serve the taps whose decision lies before
+  // sample 0.
+  logic [ERR_W-1:0]                  select_err;
+  logic                              select_victim_valid;
+  logic [SLOTS-1:0][SAMPLES-1:0]     select_sign;
+  logic [SLOTS-1:0]                  select_agg_valid;
+
+  always_comb begin
+    select_err          = '0;
+    select_victim_valid = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      select_err          = select_err | ({ERR_W{victim_onehot_q[lane]}} & sram_data[lane][1][32 +: ERR_W]);
+      select_victim_valid = select_victim_valid || (victim_onehot_q[lane] && sram_data[lane][1][56]);
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      select_sign[slot]      = '0;
+      select_agg_valid[slot] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int sample = 0; sample < SAMPLES; sample++) begin
+          if (sample < 32) begin
+            select_sign[slot][sample] = select_sign[slot][sample] || (source_onehot_q[slot][lane] && sram_data[lane][0][2 * sample + 1]);
+          end else begin
+            select_sign[slot][sample] = select_sign[slot][sample] || (source_onehot_q[slot][lane] && sram_data[lane][1][2 * (sample - 32) + 1]);
+          end
+        end
+        select_agg_valid[slot] = select_agg_valid[slot] || (source_onehot_q[slot][lane] && sram_data[lane][1][56]);
+      end
+    end
+  end
+
+  logic                                  stage_select_valid_q;
+  logic                                  stage_select_first_q;
+  logic                                  stage_select_last_q;
+  logic [ERR_W-1:0]                      err_q;
+  logic                                  victim_valid_q;
+  logic [SLOTS-1:0][SAMPLES-1:0]         sign_q;
+  logic [SLOTS-1:0]                      agg_valid_q;
+  logic [SLOTS-1:0][HISTORY-1:0]         previous_sign_q;
+  logic [SLOTS-1:0]                      previous_valid_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || freeze) begin
+      stage_select_valid_q <= 1'b0;
+    end else begin
+      stage_select_valid_q <= stage_memory_valid_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    stage_select_first_q <= stage_memory_first_q;
+    stage_select_last_q  <= stage_memory_last_q;
+    err_q                <= select_err;
+    victim_valid_q       <= select_victim_valid;
+    sign_q               <= select_sign;
+    agg_valid_q          <= select_agg_valid;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      previous_sign_q[slot]  <= sign_q[slot][SAMPLES-1 -: HISTORY];
+      previous_valid_q[slot] <= agg_valid_q[slot];
+    end
+  end
+
+  // ==========================================================================
+  // Stage 3: correlation of one address
+  // ==========================================================================
+  // Each term is +1 for a sign agreement and -1 otherwise, so the address
+  // contributes twice the agreements minus the terms taken. A term is taken
+  // when the victim word and the aggressor word of its decision are valid.
+  // The term before sample 0 is left out at address 0.
+  function automatic logic [COUNT_W-1:0] count_ones(input logic [TERMS-1:0] bits);
+    logic [COUNT_W-1:0] total;
+    total = '0;
+    for (int term = 0; term < TERMS; term++) begin
+      total = total + COUNT_W'(bits[term]);
+    end
+    return total;
+  endfunction
+
+  // Taps after the cursor (k = tap - 1 > 0) take k / 2 rounded up of their
+  // terms from the previous word
+  function automatic int edge_terms(input int tap);
+    return (tap > 1) ? tap / 2 : 0;
+  endfunction
+
+  logic [SLOTS-1:0]                          main_taken;
+  logic [SLOTS-1:0]                          edge_taken;
+  logic [SLOTS-1:0][TAPS-1:0][TERMS-1:0]     agree;
+  logic [SLOTS-1:0][TAPS-1:0][COUNT_W-1:0]   agree_count;
+  logic [SLOTS-1:0][TAPS-1:0][COUNT_W-1:0]   taken_count;
+  logic [SLOTS-1:0][TAPS-1:0][COUNT_W+1:0]   correlation;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      main_taken[slot] = victim_valid_q && agg_valid_q[slot];
+      edge_taken[slot] = victim_valid_q && previous_valid_q[slot] && !stage_select_first_q;
+      for (int tap = 0; tap < TAPS; tap++) begin
+        for (int term = 0; term < TERMS; term++) begin
+          if (2 * term - (tap - 1) >= 0) begin
+            agree[slot][tap][term] = main_taken[slot] && err_q[term] == sign_q[slot][2 * term - (tap - 1)];
+          end else begin
+            agree[slot][tap][term] = edge_taken[slot] && err_q[term] == previous_sign_q[slot][HISTORY + 2 * term - (tap - 1)];
+          end
+        end
+        agree_count[slot][tap] = count_ones(agree[slot][tap]);
+        taken_count[slot][tap] = COUNT_W'(main_taken[slot] ? TERMS - edge_terms(tap) : 0) + COUNT_W'(edge_taken[slot] ? edge_terms(tap) : 0);
+        correlation[slot][tap] = {1'b0, agree_count[slot][tap], 1'b0} - {2'b0, taken_count[slot][tap]};
+      end
+    end
+  end
+
+  logic                                      stage_count_valid_q;
+  logic                                      stage_count_first_q;
+  logic                                      stage_count_last_q;
+  logic [SLOTS-1:0][TAPS-1:0][COUNT_W+1:0]   correlation_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || freeze) begin
+      stage_count_valid_q <= 1'b0;
+    end else begin
+      stage_count_valid_q <= stage_select_valid_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    stage_count_first_q <= stage_select_first_q;
+    stage_count_last_q  <= stage_select_last_q;
+    correlation_q       <= correlation;
+  end
+
+  // ==========================================================================
+  // Stage 4: accumulation
+  // ==========================================================================
+  logic [SLOTS-1:0][TAPS-1:0][SUM_BITS-1:0] sum_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || freeze) begin
+      stage_accumulate_last_q <= 1'b0;
+    end else begin
+      stage_accumulate_last_q <= stage_count_valid_q && stage_count_last_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        if (stage_count_valid_q && stage_count_first_q) begin
+          sum_q[slot][tap] <= SUM_BITS'(signed'(correlation_q[slot][tap]));
+        end else if (stage_count_valid_q) begin
+          sum_q[slot][tap] <= sum_q[slot][tap] + SUM_BITS'(signed'(correlation_q[slot][tap]));
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Write-back
+  // ==========================================================================
+  // A select or enable change of the victim's slot at any time from the
+  // pass start to its write-back discards that slot's sums.
+  logic [SLOTS-1:0] discard_q;
+  logic [SLOTS-1:0] write_back;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      discard_q <= '0;
+    end else if (pass_start) begin
+      discard_q <= select_change[victim_next];
+    end else begin
+      discard_q <= discard_q | select_change[victim_q];
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      write_back[slot] = pass_end && !freeze && victim_active[slot] && !discard_q[slot] && !select_change[victim_q][slot];
+    end
+  end
+
+  function automatic logic [COEF_W-1:0] step(input logic [COEF_W-1:0] value, input logic [SUM_BITS-1:0] sum);
+    if (!sum[SUM_BITS-1] && sum != '0 && value != COEF_W'(COEF_MAX)) begin
+      return value + COEF_W'(1);
+    end
+    if (sum[SUM_BITS-1] && value != COEF_W'(COEF_MIN)) begin
+      return value - COEF_W'(1);
+    end
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Coefficient store
+  // ==========================================================================
+  // A select change clears the slot and wins over a write-back in the same
+  // cycle. Register writes only arrive while frozen, when no write-back runs.
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        for (int tap = 0; tap < TAPS; tap++) begin
+          if (core_rst || select_change[lane][slot]) begin
+            coef[lane][slot][tap] <= '0;
+          end else if (write_back[slot] && victim_q == 3'(lane)) begin
+            coef[lane][slot][tap] <= step(coef[lane][slot][tap], sum_q[slot][tap]);
+          end else if (coef_write && coef_write_lane == 3'(lane) && coef_write_slot == 1'(slot) && coef_write_mask[tap]) begin
+            coef[lane][slot][tap] <= coef_write_data[tap];
+          end
+        end
+      end
+    end
+  end
+
+endmodule
