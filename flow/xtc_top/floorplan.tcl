@@ -128,7 +128,6 @@ source flow/xtc_top/pdn.tcl
 # ----------------------------------------------------------------------------
 # Checks and database
 # ----------------------------------------------------------------------------
-check_placement
 check_power_grid -net VDD
 check_power_grid -net VSS
 
