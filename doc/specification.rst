@@ -1,0 +1,579 @@
+==========================
+Sourwood-XTC Specification
+==========================
+
+1 Design
+========
+
+Sourwood-XTC is the receive crosstalk canceller of one 106G PAM4 SerDes octal, built in ASAP7. Every
+cycle of ``core_clk`` (1.107 GHz, 0.9033 ns) each of the eight lanes takes 48 soft samples of 8 bits
+and 48 tentative PAM4 decisions from its DSP tile, subtracts the crosstalk of two aggressor lanes, and
+returns 48 corrected samples to its detector. The block carries 384 samples a cycle, 425.1 GS/s.
+
+The design has two levels. The hardened lane partition ``xtc_lane`` is placed eight times
+(``u_lane0`` to ``u_lane7``). The top ``xtc_top`` holds the crossbar, the snapshot memories and LMS
+engine, the AXI4-Lite register file, and the clock and reset roots. Each lane captures its bundle on
+its own forwarded clock, moves it into ``core_clk`` through an eight-entry elastic buffer, sends its
+decisions to the crossbar, and runs a three-tap FIR against the two aggressor streams that the
+crossbar returns. The LMS engine adapts the FIR coefficients from 128-cycle snapshots of decisions
+and error signs.
+
+The design constants are listed below. They are defined once in the package ``xtc_pkg``, and the
+lane is instantiated without parameter overrides.
+
+==============  =====  ==========================================================
+Constant        Value  Meaning
+==============  =====  ==========================================================
+``LANES``       8      lanes
+``SAMPLES``     48     samples per lane and cycle
+``SOFT_W``      8      soft sample width, two's complement
+``TAPS``        3      taps per aggressor (2 to 4 allowed)
+``COEF_W``      6      coefficient width, two's complement, -32 to +31
+``SLOTS``       2      aggressor slots per victim lane
+``EB_DEPTH``    8      elastic buffer entries
+``SNAP_DEPTH``  128    snapshot cycles
+==============  =====  ==========================================================
+
+2 Function
+==========
+
+2.1 Data Formats
+----------------
+
+A lane word is 480 bits. Soft sample i (i = 0 to 47) is ``soft[8*i +: 8]``, signed, and decision i
+is ``dec[2*i +: 2]``. Sample 0 is the earliest symbol of the word. A decision is coded in sign and
+magnitude, which is also the PAM4 Gray order. Bit 1 set means a negative level and bit 0 set means
+an outer level.
+
+The decision code is given in the following table.
+
+=========  =====  ================
+Code       Level  Nominal value
+=========  =====  ================
+``00``     +1     +INNER
+``01``     +3     +OUTER
+``10``     -1     -INNER
+``11``     -3     -OUTER
+=========  =====  ================
+
+INNER and OUTER are the 7-bit magnitudes held in the LEVELS register (reset 32 and 96). Each sits in
+an 8-bit field whose bit 7 reads back as written and is ignored by the slicer.
+
+2.2 FIR
+-------
+
+For victim lane v and word n, corrected sample i is
+
+.. math::
+
+   y(i) = x(i) - \sum_{s=0}^{1} \sum_{t=0}^{TAPS-1} c(s,t) \, L\big(d_s(i-k)\big) \, a_s(i-k),
+   \qquad k = t - 1
+
+where x is the victim's own soft sample of word n, c(s,t) is the coefficient of slot s and tap t,
+L maps a decision code to -3, -1, +1 or +3, and d_s(j) is decision j of the aggressor word that slot
+s delivers. Tap t = 0 (k = -1) weights the following symbol, t = 1 (k = 0) the same symbol and t = 2
+(k = +1) the preceding one.
+
+Taps reach across word edges. A decision index j below 0 is taken from the previous aggressor word
+(j + 48) and an index above 47 from the next aggressor word (j - 48). With three taps that concerns
+only sample 0 at k = +1 and sample 47 at k = -1, so the FIR needs aggressor word n + 1 before it
+can finish word n.
+
+The valid rules are the following:
+
+* a_s(j) is the valid bit of the aggressor word that the decision is taken from (word n - 1, n or
+  n + 1). An invalid word forces every product that uses it to zero, because code ``00`` is a
+  nonzero level.
+* If the victim's own word n is invalid, all 48 outputs and all 24 error signs of that word are
+  zero.
+
+The products are exact and the sum fits 12 bits (at most 128 + 6 x 32 x 3 = 704 in magnitude). The
+detector output is det(i) = y(i) saturated to -128 and +127.
+
+2.3 Error Slicing
+-----------------
+
+The slicer gives one error sign for each even sample (i = 0, 2, ..., 46), stored at bit i/2 of the
+24-bit error word. The sign is 1 when det(i) is less than the nominal value of the victim's own
+tentative decision i of the same word (signed compare), else 0. A zero error therefore counts as
+positive. The nominal value is +INNER, +OUTER, -INNER or -OUTER as in section 2.1.
+
+2.4 Crossbar
+------------
+
+Each victim lane has two slots. Each slot has a 3-bit source lane and an enable in the SEL register
+of its victim. The crossbar holds the source as a 7-bit one-hot select over the seven other lanes,
+so a source equal to the victim itself gives an all-zero select. A slot is legal when it is enabled
+and its source is another lane.
+
+The slot valid bit is the AND of the slot being legal and the source lane's valid bit. The
+decisions of an invalid slot are delivered as zero. A lane's valid bit is 0 while its read side is
+not running, which includes every cycle of its own reset. The crossbar hop from one lane's
+``eb_q`` to another lane's ``agg_q`` takes exactly one cycle for every pair of lanes.
+
+2.5 Snapshot
+------------
+
+The snapshot stores 128 consecutive cycles of all eight lanes at once. Each lane's decisions and
+valid bit are delayed four cycles, so that they meet the error signs of the same word. Lane N
+writes one 128-bit word per cycle into its SRAM pair at address a.
+
+The word layout is given in the following table.
+
+=================  =========  ====================================
+SRAM               Bits       Content
+=================  =========  ====================================
+``u_sram_N_0``     [63:0]     decisions 0 to 31 (``dec[63:0]``)
+``u_sram_N_1``     [31:0]     decisions 32 to 47 (``dec[95:64]``)
+``u_sram_N_1``     [55:32]    error signs ``err[23:0]``
+``u_sram_N_1``     [56]       valid bit of the word
+``u_sram_N_1``     [63:57]    zero
+=================  =========  ====================================
+
+A lane in reset writes all-zero words, so its valid bit is 0 at every address of that time.
+
+2.6 LMS Update
+--------------
+
+An LMS cycle runs while FREEZE is 0. It captures 128 consecutive cycles to addresses 0 to 127, then
+makes eight passes, one per victim lane in the order 0 to 7. A pass reads the 128 addresses of the
+victim's pair and of its two aggressors' pairs. For every legal slot s and tap t (k = t - 1) it
+forms the sign-sign correlation
+
+.. math::
+
+   S(s,t) = \sum_{a=0}^{127} \; \sum_{i=0,2,\ldots,46} \big(\text{agree} ? +1 : -1\big)
+
+where a term agrees when the victim's error sign at address a and sample i equals the sign bit (bit
+1 of the code) of the aggressor decision i - k. S is the count of agreements minus the count of
+disagreements, so it can take either sign. A decision index i - k below 0 is taken from address a - 1,
+and the term is left out at a = 0. With even i and at most four taps, i - k never exceeds 47.
+
+A term is left out unless the victim's valid bit at address a and the aggressor's valid bit at the
+address that the decision comes from are both 1. At the end of the pass each legal slot's
+coefficients step by one LSB in the direction of their sums, c(s,t) = c(s,t) + sign(S(s,t)),
+saturated to -32 and +31. A zero sum holds the coefficient. Slots that are disabled or select their
+own lane are skipped, and their coefficients stay zero.
+
+After the eighth pass the update counter UPDATES increments and the next snapshot starts. A full
+update takes about 1,200 cycles. Clearing FREEZE starts a new LMS cycle with a fresh snapshot.
+Setting FREEZE aborts the snapshot or pass under way at once, and no coefficient is written back in
+a cycle in which the core-side FREEZE bit is 1. The order of these events against register writes
+is specified in the Sourwood-XTC Interface, section 4.
+
+A write that changes a slot's source or enable clears that slot's coefficients to zero and discards
+its sums of the pass under way, and the clear wins over a write-back in the same cycle. A pass that
+starts after the change uses the new source, reading it from a snapshot that was taken before the
+change.
+
+2.7 Reference Model
+-------------------
+
+The Python model in ``model/`` implements sections 2.1 to 2.6 and the read control of section 4 bit
+for bit at word level. It generates the test cases in ``tests/cases/``, and ``make model-test``
+checks it against hand-worked examples.
+
+3 Lane Pipeline and Latency
+===========================
+
+3.1 Pipeline
+------------
+
+A word passes the registers below. Launch is the ``lane_clk`` edge at which the DSP tile launches the
+word, and E is the ``core_clk`` edge at which the word enters the elastic buffer's read register.
+
+The pipeline of one lane is given in the following table.
+
+=================================  ===================  ===========  ============
+Register                           Content              Clock        Edge
+=================================  ===================  ===========  ============
+``cap_q``                          decisions and soft   lane_clk     launch + 1
+entry[wptr], ``wgray``             word, pointer        lane_clk     launch + 2
+``eb_q``, ``eb_valid``             word, to crossbar    core_clk     E
+``agg_q``, ``soft_d``              2 x 97, 480 bits     core_clk     E + 1
+carry-save pairs, edge history     2 x 12 per sample    core_clk     E + 2
+``det_q``                          384, to det_out      core_clk     E + 3
+``err_q``                          24, to the top       core_clk     E + 4
+=================================  ===================  ===========  ============
+
+At E + 1 the lane holds its own word n and both aggressor words n. Every product of word n is
+selected from precomputed c and 3c and reduced to a carry-save pair in the cycle to E + 2, except
+the two k = -1 products of sample 47. In the cycle to E + 3 the aggressor register holds word n + 1,
+so sample 47 adds those two products, and every sample runs its 12-bit final adder and saturation.
+The edge history keeps the word n - 1 decisions and valid bits that sample 0 needs at k = +1.
+
+3.2 Latency
+-----------
+
+The latency runs from the launching ``lane_clk`` edge at the pin to a settled detector output at the
+pin. The write pointer changes at launch + 2 plus the lane clock insertion I_lane and the
+clock-to-output time of ``wgray``. The first synchronizer stage takes it at the next ``core_clk``
+edge that meets its setup time. That edge is w later, where w lies between 0 and one period T and
+depends only on the phase of the forwarded clock. The read register loads two edges after the first
+stage and ``det_q`` three edges after that. The ``core_clk`` insertion appears both at the
+synchronizer and at ``det_q``, so it cancels. The latency of a lane with trim 0 is therefore
+
+.. math::
+
+   \lambda = 7T + K + w, \qquad K = I_{lane} + t_{cq} + t_{su} + t_{out}
+
+where t_cq and t_su belong to the pointer register and the first synchronizer stage, and t_out is
+the path from the ``det_q`` clock pin to the ``laneN_det`` pin, clock-to-output included. A lane
+with trim 1 adds T.
+
+Word trim is applied only to lanes that reach ``eb_q`` one cycle before the latest lane (section
+4.4), so that word n of every lane then reaches ``eb_q`` at the same edge. Since w is at most T, a
+lane with trim 0 has a latency of at most 8T + K and a trimmed lane at most 9T + K. The bound at the
+limits is derived in the table below.
+
+=================================================  ============  ==========
+Term                                               Value (ps)    Source
+=================================================  ============  ==========
+9T                                                 8,129.7       period
+I_lane, lane clock insertion                       300.0         limit
+t_cq + t_su of pointer and first stage             70.0          estimate
+t_out, det_q clock to pin, within the port budget  516.3         T - 360 - 27
+Latency at the limits                              9,016.0       9.98 cycles
+Bound, 11 cycles                                   9,936.3
+Margin                                             920.3
+=================================================  ============  ==========
+
+The table below gives the latency at eight phases spread over one period, for the estimated values
+I_lane = 250 ps, t_out = 100 ps and a ``core_clk`` insertion of 540 ps at the synchronizer (K = 465
+ps, estimates). Phase is the delay of the ``laneN_clk`` edge after the ``core_clk`` edge at the pins.
+A lane that needs trim 1 at a phase shows the trimmed column.
+
+==========  ========  ==============  =========  ============  =========
+Phase (ps)  w (ps)    Trim 0 (ps)     Cycles     Trim 1 (ps)   Cycles
+==========  ========  ==============  =========  ============  =========
+0.0         220.0     7,008.1         7.76       7,911.4       8.76
+112.9       107.1     6,895.2         7.63       7,798.5       8.63
+225.8       897.5     7,685.6         8.51       8,588.9       9.51
+338.7       784.6     7,572.7         8.38       8,476.0       9.38
+451.6       671.6     7,459.7         8.26       8,363.0       9.26
+564.6       558.7     7,346.8         8.13       8,250.1       9.13
+677.5       445.8     7,233.9         8.01       8,137.2       9.01
+790.4       332.9     7,121.0         7.88       8,024.3       8.88
+==========  ========  ==============  =========  ============  =========
+
+A phase near 220 ps puts the pointer change within the synchronizer's aperture, so the stage may
+resolve either way and w is close to 0 or close to T. The latency then differs by one cycle between
+resets, and the trim procedure of section 4.4 must be repeated after every reset.
+
+3.3 Detector Output Timing
+--------------------------
+
+The output budget of ``laneN_det`` (360 ps of output delay) counts from the mean clock arrival at the
+``det_q`` registers, as the sign-off port rule does, and not from the ``core_clk`` pin. Only the
+offset of a ``det_q`` register from that mean is charged to the port, and it lies within the skew
+budget. The detector's own registers must therefore be clocked with the same ``core_clk`` insertion,
+which the integrator builds. The integration notes give that insertion for each corner once the
+clock tree is built.
+
+4 Elastic Buffer
+================
+
+4.1 Write Side
+--------------
+
+The write side runs on ``lane_clk``. Every edge writes ``cap_q`` into entry[wptr] through that
+entry's clock gate and advances the 3-bit write pointer, which is also kept as a Gray code register
+``wgray``. The lane reset, synchronized on ``lane_clk`` in two stages, holds the pointer at 0 and
+stops the writes. The Gray pointer crosses into ``core_clk`` through a two-register synchronizer and
+is converted to the binary pointer wptr_s. A write is therefore seen two to three ``core_clk`` edges
+after it happens.
+
+4.2 Read Side
+-------------
+
+The read side runs on ``core_clk`` with the read pointer rptr and a running bit. Each cycle the
+distance d = (wptr_s - rptr) mod 8 is formed from the synchronizer output, and trim is a registered
+copy of the lane's ``ebuf_trim_in``. The core-side lane reset is the OR of the core reset and the
+lane reset synchronized on ``core_clk`` in two stages.
+
+The read rules are the following, evaluated at every ``core_clk`` edge:
+
+* During the core-side lane reset, running, rptr, ``eb_valid`` and ``eb_q`` are cleared.
+* While not running, the read side starts when d equals 1 + trim exactly, never when it is larger.
+  At that edge it loads entry[rptr] into ``eb_q``, sets ``eb_valid`` and running, and advances rptr.
+  Otherwise ``eb_q`` and ``eb_valid`` stay zero.
+* While running, a d within the window trim to trim + 2 reads entry[rptr] and advances rptr. A d
+  outside the window is a slip. The read side stops (running and ``eb_valid`` cleared, ``eb_q``
+  zero, no entry read at that edge), raises the slip pulse for one cycle, and restarts by the start
+  rule.
+* At the edge that registers a new trim value the read side neither reads nor starts. If it was
+  running it stops as for a slip but without the slip pulse. It restarts by the start rule with the
+  new trim.
+
+The start distance 1 + trim and the window are defined on the synchronized distance with the
+synchronizer lag counted, and the window is centred on the start distance. With the same frequency
+on both sides the distance stays at its start value, or moves by one while the forwarded clock's
+phase lies within the synchronizer aperture, so the buffer never slips in normal operation. A slip
+points at a frequency or phase step of a forwarded clock.
+
+The status output gives the distance d registered every cycle (bits 2:0), the running bit (bit 3)
+and the slip pulse (bit 4). The register file turns the slip pulse into a sticky flag.
+
+4.3 Depth
+---------
+
+The read register samples an entry two to three cycles after its write with trim 0, and three to
+four with trim 1. Within the window the read can fall one cycle later, at most five cycles after the
+write. The entry is rewritten eight cycles after its write, so at least three cycles remain between
+a read and the rewrite of its entry, and four in normal operation. A distance that would bring the
+read closer is outside the window and is not read. Four or five entries would leave no margin at the
+window's edge. Six or seven would leave one or two cycles but need a Gray sequence of their own
+length, so the plain three-bit Gray code over eight entries is used.
+
+Because every entry is stable for at least one cycle before it is read and for three cycles after,
+the entry to ``eb_q`` path is bounded by a maximum delay instead of being timed between the clocks.
+
+4.4 Word Alignment and Trim
+---------------------------
+
+Two lanes whose words are launched together can reach ``eb_q`` one cycle apart, because each
+lane's start depends on its phase and on how its own synchronizer resolves. A victim would then pair
+word n with aggressor word n + 1, 48 UI from every tap, and the LMS would find no correlation. The
+trim (0 or 1 per lane) delays a lane's start by one word. Software trims the lanes that start one
+cycle early, so that the latest lane sets the latency and the bound of section 3.2 holds. A lane more
+than one cycle from the others points at a misaligned DSP tile and is reported at integration.
+
+The status distance is the same for an early and a late lane, so the trims are found from data. The
+procedure is the following:
+
+1. Set FREEZE, set every trim to 0, and wait until RUNNING shows all eight lanes.
+2. For each coupled pair of victim v and aggressor a, select a in one slot of v and enable it (the
+   select change clears its coefficients), clear FREEZE, let eight updates run, set FREEZE and
+   record the coefficient magnitudes.
+3. Repeat step 2 with the trim of v set to 1, and again with the trim of a set to 1. A trim change
+   restarts that lane's read side, so wait for RUNNING before the select write.
+4. Keep the trim setting under which the coefficients grow steadily in magnitude. With a misaligned
+   word the sums have no consistent sign and the coefficients stay within a few LSB of zero.
+5. Give trim 1 to every lane that the pairs show one cycle early, and trim 0 to the rest.
+
+The procedure must be repeated after every lane reset and every core reset, since a restart near the
+synchronizer aperture can land one cycle away from the previous one.
+
+5 Clocks
+========
+
+The clocks are listed below. They are named in the constraints exactly as written.
+
+====================  =====================  ==========  ===========================================
+Clock                 Source port            Period      Relation
+====================  =====================  ==========  ===========================================
+``core_clk``          ``core_clk``           0.9033 ns   reference, from the octal PLL
+``lane0_clk`` ..      ``laneN_clk``          0.9033 ns   same frequency, unknown phase, asynchronous
+``lane7_clk``                                            to every other clock
+``axi_clk``           ``axi_clk``            1.8066 ns   ``core_clk`` / 2, edge aligned, timed
+``scan_clk``          ``scan_clk``           10 ns       shift mode only
+====================  =====================  ==========  ===========================================
+
+At the lane level the clocks are ``core_clk``, ``lane_clk`` and ``scan_clk``. Uncertainty is 27 ps
+for setup and 8 ps for hold, and OCV is 5%. The only crossings between asynchronous clocks are the
+Gray write pointer, the lane reset into ``core_clk``, and the bounded entry to ``eb_q`` path. The
+AXI side reaches the core-side registers over the timed ``axi_clk`` to ``core_clk`` path through a
+toggle handshake, with no synchronizer.
+
+6 Resets
+========
+
+6.1 Reset Structure
+-------------------
+
+The resets are ``core_rst_n``, ``axi_aresetn`` and ``lane_rst_n[7:0]``, active low and asynchronous
+at the pins. ``core_rst_n`` passes one ``xtc_reset_sync`` on ``core_clk`` (asynchronous assert,
+synchronous release, two stages) and then two pipeline registers to every lane's ``core_rst_n`` pin
+and to the top's core-side registers, so that all lanes and the top leave reset in the same cycle.
+``axi_aresetn`` passes one ``xtc_reset_sync`` on ``axi_clk``. Each ``lane_rst_n[N]`` goes straight to
+lane N, which synchronizes it on ``lane_clk`` and on ``core_clk``. Registers behind the synchronizers
+use synchronous reset, because the ASAP7 scan registers have no asynchronous reset, so the clocks
+must run during every reset.
+
+6.2 Each Reset Alone
+--------------------
+
+What each reset does when it is asserted alone is given in the following table.
+
+==================  ==========================================================================
+Reset               Effect
+==================  ==========================================================================
+``core_rst_n``      Clears every ``core_clk`` register of the top and the lanes: read sides,
+                    FIR pipelines, selects, coefficients, LEVELS, TRIM, SLIP, FREEZE (to 1),
+                    the LMS engine and UPDATES. The write sides keep running, and every read
+                    side restarts by the exact start rule, so it restarts at the same distance
+                    whatever the write pointer. The AXI port accepts no transfer, and a transfer
+                    in flight ends with SLVERR. SRAM contents are not cleared, and a new
+                    snapshot overwrites them before they are read.
+``axi_aresetn``     Returns the AXI slave to idle and drops a response not yet delivered. A
+                    write already passed to the core side takes effect exactly once or not at
+                    all. Every core-side register, the datapath and the LMS engine are
+                    unchanged.
+``lane_rst_n[N]``   Holds lane N's capture and write side (pointer 0, no writes) and its read
+                    side idle. Lane N's valid bit is 0, so its detector output is zero, every
+                    slot that selects it contributes zero, and its snapshot words are zero, so
+                    the LMS leaves out every term that uses it and the coefficients of those
+                    slots hold. Registers and the other lanes are unchanged. After release the
+                    read side restarts by the start rule, and a reset never sets SLIP.
+==================  ==========================================================================
+
+6.3 Minimum Lengths
+-------------------
+
+The minimum length of each reset is given in the following table, with what it must cover.
+
+==================  ======================  ====================================================
+Reset               Minimum                 Covers
+==================  ======================  ====================================================
+``core_rst_n``      16 ``core_clk`` cycles  synchronizer and pipeline (4 edges), one clearing
+                                            edge, and two ``axi_clk`` edges for the AXI side to
+                                            see the reset and end a transfer in flight (4
+                                            ``core_clk`` edges), 9 cycles in all
+``axi_aresetn``     8 ``axi_clk`` cycles    synchronizer (2 edges), one clearing edge, and the
+                                            acknowledge of a core-side access in flight (2
+                                            ``axi_clk`` edges), 5 cycles in all
+``lane_rst_n[N]``   16 ``lane_clk`` cycles  write-side synchronizer (3 edges), crossing of the
+                                            zero pointer (3 ``core_clk`` edges) before the
+                                            core-side reset (3 edges) releases, 9 cycles in all
+==================  ======================  ====================================================
+
+Each minimum exceeds what it must cover by at least three cycles. Assertion is asynchronous at every
+synchronizer, so a shorter pulse still resets the logic, but only the lengths above are specified.
+The lane reset must outlast the pointer crossing, because a read side released while wptr_s still
+shows the old pointer could start on a stale distance and then slip.
+
+7 Modes and Scan
+================
+
+The design has two modes. In ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In ``shift`` mode
+both are 1, and every register is clocked by ``scan_clk`` through an ``xtc_clock_mux`` at each clock
+root (``core_clk`` and ``axi_clk`` at the top, ``lane_clk`` in each lane). Every register is a scan
+register except the first stages of the reset synchronizers, which are released while
+``scan_mode`` is 1. Clock gates are ``xtc_clock_gate`` cells with their test enable on ``scan_en``.
+
+Each lane has eight scan chains and the top four of its own, 68 chains at the top (``scan_in[8N+7:8N]``
+for lane N, ``scan_in[67:64]`` for the top). The chains are stitched after placement, and
+``scan_out`` is tied to 0 in the RTL.
+
+8 Floorplan and Clocking
+========================
+
+8.1 Outline and Channels
+------------------------
+
+The outline is about 6:1 with the lanes in one row under the north edge, lane 0 at the west. A south
+strip under the lanes holds each lane's SRAM pair, crossbar select bank, snapshot logic and
+coefficient registers directly below that lane, and the LMS engine, register file and reset logic
+at the centre. All floorplan sizes stand in the table below. They follow from the estimated lane
+cell area of section 9.2 and are corrected from the first synthesis.
+
+=====================================  ==================  ==========
+Item                                   Size                Basis
+=====================================  ==================  ==========
+Outline                                770 x 128 um        estimate
+Lane partition                         86 x 92 um          estimate
+Channels between lanes                 10 um               plan
+West and east end channels             6 um                plan
+North channel (port buffers)           8 um                plan
+South strip height                     28 um               estimate
+SRAM macro (``fakeram7_128x64``)       16.72 x 21.6 um     kit view
+Lane pitch                             96 um               estimate
+=====================================  ==================  ==========
+
+The outline width is 2 x 6 + 8 x 86 + 7 x 10 = 770 um and its height 8 + 92 + 28 = 128 um. Each
+top channel is at most 12 um wide.
+
+8.2 Pins
+--------
+
+The north edge carries every bundle, forwarded clock and detector output in the DSP tiles' order,
+lane by lane: the lane's 480 inputs (soft samples, then decisions, LSB at the west) with
+``laneN_clk`` at the centre of the input bundle, then its 384 outputs. Each lane's pins lie over
+that lane. ``core_clk`` enters at the north centre, in the channel between lanes 3 and 4. AXI4-Lite,
+resets and scan use the south edge. The lane partition carries its north pins in the same order, and
+its south pins face the strip.
+
+8.3 Clock Structure
+-------------------
+
+``core_clk`` runs from the north centre down the channel between lanes 3 and 4 to a balanced spine
+along the south strip, which feeds the lanes' ``core_clk`` pins, the SRAMs and the top's registers.
+Its insertion is at most 600 ps and its skew at most 100 ps across the hierarchy, SRAMs included.
+Between any two lanes' crossbar registers the skew is held to 50 ps. Each ``laneN_clk`` stays inside
+its lane, from its north pin at the centre of the input bundle to the capture registers below it,
+with at most 300 ps insertion and 80 ps skew between the capture registers.
+
+8.4 Routing Layers and Memories
+-------------------------------
+
+Lanes route signals on M1 to M5 and carry their supply pins on M5, so M6 and M7 over them belong to
+the top. The top routes on M1 to M7, with the crossbar's broadcast bus east to west on M6 over the
+lane row and repeater banks in the inter-lane channels. The top's supply mesh reaches M8 and M9.
+The 16 SRAMs are ``fakeram7_128x64`` behind ``xtc_sram_128x64``, with their pins on the west edge on
+M4. Lane N owns ``u_snap.u_sram_N_0`` and ``u_snap.u_sram_N_1``. The kit provides a typical timing
+view only, so SRAM paths carry a 10% derate, and their timing figures are estimates.
+
+9 Sizes and Margins
+===================
+
+9.1 Pins Against Edge Length
+----------------------------
+
+Each lane puts 384 + 96 + 1 + 384 = 865 pins on its north edge, 99.4 nm per pin over 86 um. The
+pins alternate between M3 (36 nm pitch, 2,388 tracks over 86 um) and M5 (48 nm pitch, 1,791
+tracks), so each layer holds about 433 pins, one on every fifth M3 track and every fourth M5 track.
+The top's north edge holds 8 x 865 + 1 = 6,921 pins at the same density. The south edge holds about
+260 pins (108 AXI4-Lite with its clock and reset, 9 resets, 139 scan) over 770 um.
+
+9.2 Lane Area
+-------------
+
+The lane holds about 7,200 registers: the capture register (480), eight entries (3,840), the read
+register (480), the aggressor and own-word registers (675), the carry-save pairs (1,152), the
+detector and error registers (408) and about 200 control, port and history registers. As scan
+registers they take about 2,600 um2. The FIR products, carry-save trees, final adders, the read
+multiplexer, the port buffers and the hold buffers add about 2,000 um2, for about 4,600 um2 of
+cells and about 27,000 cells (estimates). At 58% utilization that needs 7,930 um2, which the 86 x
+92 um partition (7,912 um2) provides.
+
+9.3 Crossbar Hop
+----------------
+
+The hop from lane 0's ``eb_q`` to lane 7's ``agg_q`` runs about 670 um east along the M6 bus plus
+the climbs to and from the south strip, close to 800 um. One period less 27 ps of uncertainty and
+50 ps of lane-to-lane skew leaves 826 ps for the whole register-to-register path. The estimate in
+RVT is about 800 ps with a repeater in every inter-lane channel (96 um apart), which leaves too
+little. The repeaters and select cells are therefore LVT, which brings the estimate to about 680 ps
+and leaves about 145 ps (estimates).
+
+9.4 FIR Stages
+--------------
+
+One period less uncertainty, clock-to-output and setup leaves about 806 ps per stage at SS, of which
+5% OCV takes about 30 ps on a 600 ps path.
+The first stage selects each product from c and 3c and reduces seven operands (six products and
+the sample) through four carry-save levels, about 600 ps in RVT. The second adds sample 47's two
+late products through two more levels, then the 12-bit final adder and saturation, also about 600
+ps. A single stage would need 1,000 to 1,100 ps in RVT, and all-SLVT would put about 44% of the
+lane's cells in SLVT (estimates).
+
+9.5 IR Drop
+-----------
+
+The static IR drop limit of 3% per rail is shared between the levels, since their drops add: 1.0%
+inside the lane and 2.0% at the top. The top carries the current of all eight lanes and the 16 SRAMs
+(2 mW each, an estimate) across the whole outline on M8 and M9, while each lane spreads only its own
+current from M5 pins over a 86 um span. The top therefore takes two thirds of the limit.
+
+9.6 Threshold Voltage and Hold Buffers
+--------------------------------------
+
+At most 32% of the cells of each level are SLVT. The two-stage FIR closes in RVT with LVT where the
+placed timing asks for it, and SLVT is kept for paths that still fail after that. Hold buffers take
+under 8% of the cell area of each level, about 370 um2 in the lane. The capture registers need the
+most padding, since bundle data may change 80 ps after the forwarded clock edge while the clock
+reaches the capture registers after its insertion. At FF with an insertion of about 150 ps, 8 ps of
+uncertainty and about 30 ps of input path, each of the 480 capture inputs needs about 60 ps, about
+three hold buffers, about 85 um2 or 1.8% of the lane's cells (estimates). The setup side allows
+about 470 ps plus the insertion from pin to capture register, so the padding costs no setup, and
+every capture path's data-to-clock offset must stay within one 120 ps band.
