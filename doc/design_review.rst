@@ -1,0 +1,155 @@
+==========================
+Sourwood-XTC Design Review
+==========================
+
+1 Review of the Plan
+====================
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases
+through it for ordinary operation, for limits, errors and mode changes, and for the budgets. Each
+finding below was shown with a failing case. The fixes are part of the Sourwood-XTC Specification,
+and each finding is covered by the testbench run or the layout run named in its last column. The
+testbench run names may still change, so they stand in that column only.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With four buffer entries a word written at launch + 2 is rewritten at launch + 6, the cycle in
+       which the phase extreme reads it. The slip window then passed the corrupt distance, flagged a
+       safe one, and its flag inside the lane could not be cleared.
+     - high
+     - Eight entries with a 3-bit Gray pointer. Start rule and window on the synchronized distance
+       with the lag counted. Slip as a pulse to a sticky flag in the register file, cleared by
+       software.
+     - ``phases`` (eight phases and phases within 10 ps of a ``core_clk`` edge), ``slip``
+   * - R2
+     - Two lanes launching 10 ps apart across a ``core_clk`` edge reach ``eb_q`` a cycle apart, so
+       a victim pairs word n with aggressor word n + 1, 48 UI from every tap, and nothing flags it.
+     - high
+     - Word trim of 0 or 1 per lane and a start-distance status. Software trims the early lanes, so
+       the latest lane sets the latency.
+     - ``trim``
+   * - R3
+     - A lone lane reset in traffic moves the write pointer by two Gray bits at once while the read
+       side keeps sending stale words to the crossbar and the snapshot, and the restart distance is
+       arbitrary.
+     - high
+     - The lane reset is also synchronized on ``core_clk``. While it is asserted the read side
+       holds, the lane's valid bit is 0 and its snapshot words are zero. The read side restarts by
+       the start rule.
+     - ``lane_reset``, ``resets_min``
+   * - R4
+     - A slot set to its own lane delivers code 00, a nonzero level, and the LMS walks that slot's
+       coefficient to its rail.
+     - medium
+     - Per-slot enable and a valid bit with each aggressor word. A disabled or invalid slot forces
+       its products to zero, and the LMS skips it with its coefficients at zero.
+     - ``slot_disable``
+   * - R5
+     - A select change during the victim's pass is followed by the pass's write-back of the old
+       source's stepped coefficient, so the new source is cancelled with the wrong value.
+     - medium
+     - A select change discards the slot's sums of the pass under way, and the clear wins over a
+       write-back in the same cycle. The order is stated in the Sourwood-XTC Interface.
+     - ``select_race``
+   * - R6
+     - With the core domain in reset a coefficient write is accepted with OKAY and dropped. An AXI
+       reset alone would clear selects and freeze and wipe live coefficients.
+     - medium
+     - Selects, enables, freeze and trims live on ``core_clk``. The port holds its ready signals low
+       while either domain is in reset, and an AXI reset alone leaves the core-side state.
+     - ``axi_resets``, ``resets_min``
+   * - R7
+     - A one-stage FIR from ``agg_q`` to ``det_q`` needs 1,000 to 1,100 ps at SS in RVT against
+       about 856 ps, and all-SLVT would exceed the 32% cap.
+     - high
+     - Products and the carry-save tree move to a registered stage at E + 2. The final adder,
+       saturation and sample 47's late products stay at E + 3, and the latency is unchanged.
+     - placed lane timing at SS, then sign-off timing of the lane
+   * - R8
+     - With repeaters only in the inter-lane channels the lane 0 to lane 7 hop takes about 790 ps
+       in RVT and fails by 50 to 90 ps with 100 ps of skew between the lanes.
+     - medium
+     - An 800 ps budget with LVT repeaters and select cells, one-hot selects in each slice, and at
+       most 50 ps of skew between any two lanes' crossbar registers.
+     - flat timing of the hops between lanes 0 and 7 at SS and FF on the routed design, and the
+       skew script on the crossbar registers
+   * - R9
+     - A count of sign agreements is never negative, so a coefficient could only rise.
+     - minor
+     - Accumulate agreements minus disagreements.
+     - ``lms_negative``
+
+Two points were raised and not accepted. They are listed in the following table with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Point
+     - Reason
+     - Covered by
+   * - The detector output delay of 360 ps was added to the full ``core_clk`` insertion of about
+       540 ps, which overruns the period.
+     - Port budgets count from the mean clock arrival at the port registers, so only the ``det_q``
+       registers' offset from that mean counts, and it lies within the skew budget. The plan's
+       claim that the output settles within half a cycle was wrong and is replaced by the latency
+       derivation of the specification.
+     - sign-off port budgets of ``laneN_det``, ``phases``
+   * - Port buffers (6,921), channel repeaters and select cells take the top to about 26,000
+       placed cells against about 18,000 in the requirements.
+     - The ceiling of 36,000 cells and the area hold. The planned size is corrected once
+       placement counts the cells.
+     - cell count of the placed top against its ceiling
+
+2 Second Review of the Plan
+===========================
+
+A second pass over the plan worked six further cases through it. Each was settled in the
+specification as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Case
+     - Decision
+     - Covered by
+   * - A lane held in reset writes zero words, whose code 00 decisions read as +1, so every slot
+       that selects it drives its coefficients to full scale.
+     - The snapshot stores each word's valid bit. A term whose victim or aggressor word is invalid
+       is left out, and a zero sum holds the coefficient.
+     - ``lane_reset``, ``cases``
+   * - The start-distance status is the same for an early and a late lane, so it cannot show which
+       lanes need a word trim.
+     - A trim change restarts that lane's read side. The specification gives software's procedure
+       to find the trims from data, by adapting each coupled pair at each relative trim and keeping
+       the trim whose coefficients grow in magnitude, repeated after every lane or core reset.
+     - ``trim``
+   * - The error slicer has no defined PAM4 reference levels.
+     - The LEVELS register holds the inner and outer magnitudes. The error is the corrected sample
+       minus the nominal value of the lane's own tentative decision, and a zero error counts as
+       positive.
+     - ``levels``, ``cases``
+   * - A core reset alone can restart an elastic buffer at any distance, since the write side
+       keeps running.
+     - The read side starts only when the distance equals 1 + trim exactly.
+     - ``axi_resets``, ``resets_min``
+   * - The PAM4 decision code is ambiguous.
+     - Sign and magnitude coding, fixed in a four-row table, with bit 1 as the sign and bit 0
+       marking an outer level.
+     - ``levels``, ``cases``
+   * - The detector output budget seems to conflict with a ``core_clk`` insertion of up to 600 ps.
+     - Output budgets count from the mean clock arrival at the ``det_q`` registers, as the
+       sign-off port rule does. The integrator clocks the detector with the same insertion, which
+       the integration notes give for each corner once the tree is built.
+     - sign-off port budgets of ``laneN_det``
