@@ -65,6 +65,9 @@ set kit_dont_use {
     DFFLQ*
 }
 
+# Layout keeps the bars but lets the scan flops be sized
+set kit_dont_use_layout [lsearch -all -inline -not -exact $kit_dont_use SDF*]
+
 set kit_tap_cell      TAPCELL_ASAP7_75t_R
 set kit_tap_distance  25
 set kit_port_buffer   BUFx4_ASAP7_75t_R
