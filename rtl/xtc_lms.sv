@@ -22,7 +22,7 @@ module xtc_lms
 
   // Snapshot memories
   output logic                                           sram_write,
-  output logic [LANES-1:0][1:0]                          sram_read,
+  output logic [LANES-1:0][1:0]                          sram_enable,
   output logic [6:0]                                     sram_address,
   input  logic [LANES-1:0][1:0][63:0]                    sram_data,
 
@@ -118,9 +118,14 @@ module xtc_lms
   end
 
   // ==========================================================================
-  // Snapshot memory control
+  // Stage 1: memory control
   // ==========================================================================
+  // The memory pins are driven straight from registers, because the 16
+  // macros are spread along the whole south strip.
   logic [LANES-1:0] source_needed;
+  logic             stage_issue_valid_q;
+  logic             stage_issue_first_q;
+  logic             stage_issue_last_q;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -128,16 +133,32 @@ module xtc_lms
       for (int slot = 0; slot < SLOTS; slot++) begin
         source_needed[lane] = source_needed[lane] || (victim_active[slot] && victim_source[slot] == 3'(lane));
       end
-      sram_read[lane][0] = reading_q && source_needed[lane];
-      sram_read[lane][1] = reading_q && (source_needed[lane] || victim_q == 3'(lane));
     end
   end
 
-  assign sram_write   = snapping_q;
-  assign sram_address = address_q;
+  always_ff @(posedge core_clk) begin
+    if (core_rst || freeze) begin
+      sram_write          <= 1'b0;
+      sram_enable         <= '0;
+      stage_issue_valid_q <= 1'b0;
+    end else begin
+      sram_write          <= snapping_q;
+      stage_issue_valid_q <= reading_q;
+      for (int lane = 0; lane < LANES; lane++) begin
+        sram_enable[lane][0] <= snapping_q || (reading_q && source_needed[lane]);
+        sram_enable[lane][1] <= snapping_q || (reading_q && (source_needed[lane] || victim_q == 3'(lane)));
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    sram_address        <= address_q;
+    stage_issue_first_q <= address_q == 7'd0;
+    stage_issue_last_q  <= address_q == 7'(LAST_ADDRESS);
+  end
 
   // ==========================================================================
-  // Stage 1: memory read
+  // Stage 2: memory read
   // ==========================================================================
   logic                              stage_memory_valid_q;
   logic                              stage_memory_first_q;
@@ -149,13 +170,13 @@ module xtc_lms
     if (core_rst || freeze) begin
       stage_memory_valid_q <= 1'b0;
     end else begin
-      stage_memory_valid_q <= reading_q;
+      stage_memory_valid_q <= stage_issue_valid_q;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    stage_memory_first_q <= address_q == 7'd0;
-    stage_memory_last_q  <= address_q == 7'(LAST_ADDRESS);
+    stage_memory_first_q <= stage_issue_first_q;
+    stage_memory_last_q  <= stage_issue_last_q;
     for (int lane = 0; lane < LANES; lane++) begin
       victim_onehot_q[lane] <= victim_q == 3'(lane);
       for (int slot = 0; slot < SLOTS; slot++) begin
@@ -165,7 +186,7 @@ module xtc_lms
   end
 
   // ==========================================================================
-  // Stage 2: read selection
+  // Stage 3: read selection
   // ==========================================================================
   // Only the sign bit (bit 1) of each aggressor decision is kept. The
   // previous word's last signs serve the taps whose decision lies before
@@ -233,7 +254,7 @@ module xtc_lms
   end
 
   // ==========================================================================
-  // Stage 3: correlation of one address
+  // Stage 4: correlation of one address
   // ==========================================================================
   // Each term is +1 for a sign agreement and -1 otherwise, so the address
   // contributes twice the agreements minus the terms taken. A term is taken
@@ -300,7 +321,7 @@ module xtc_lms
   end
 
   // ==========================================================================
-  // Stage 4: accumulation
+  // Stage 5: accumulation
   // ==========================================================================
   logic [SLOTS-1:0][TAPS-1:0][SUM_BITS-1:0] sum_q;
 

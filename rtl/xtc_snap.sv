@@ -9,7 +9,7 @@ module xtc_snap
   input  logic [LANES-1:0]               lane_valid,
   input  logic [LANES-1:0][ERR_W-1:0]    lane_err,
   input  logic                           sram_write,
-  input  logic [LANES-1:0][1:0]          sram_read,
+  input  logic [LANES-1:0][1:0]          sram_enable,
   input  logic [6:0]                     sram_address,
   output logic [LANES-1:0][1:0][63:0]    sram_data
 );
@@ -55,7 +55,7 @@ module xtc_snap
   // ==========================================================================
   xtc_sram_128x64 u_sram_0_0 (
     .clk   (core_clk),
-    .ce    (sram_write || sram_read[0][0]),
+    .ce    (sram_enable[0][0]),
     .we    (sram_write),
     .addr  (sram_address),
     .wdata (write_word[0][0]),
@@ -64,7 +64,7 @@ module xtc_snap
 
   xtc_sram_128x64 u_sram_0_1 (
     .clk   (core_clk),
-    .ce    (sram_write || sram_read[0][1]),
+    .ce    (sram_enable[0][1]),
     .we    (sram_write),
     .addr  (sram_address),
     .wdata (write_word[0][1]),
@@ -73,7 +73,7 @@ module xtc_snap
 
   xtc_sram_128x64 u_sram_1_0 (
     .clk   (core_clk),
-    .ce    (sram_write || sram_read[1][0]),
+    .ce    (sram_enable[1][0]),
     .we    (sram_write),
     .addr  (sram_address),
     .wdata (write_word[1][0]),
@@ -82,7 +82,7 @@ module xtc_snap
 
   xtc_sram_128x64 u_sram_1_1 (
     .clk   (core_clk),
-    .ce    (sram_write || sram_read[1][1]),
+    .ce    (sram_enable[1][1]),
     .we    (sram_write),
     .addr  (sram_address),
     .wdata (write_word[1][1]),
@@ -91,7 +91,7 @@ module xtc_snap
 
   xtc_sram_128x64 u_sram_2_0 (
     .clk   (core_clk),
-    .ce    (sram_write || sram_read[2][0]),
+    .ce    (sram_enable[2][0]),
     .we    (sram_write),
     .addr  (sram_address),
     .wdata (write_word[2][0]),
@@ -100,7 +100,7 @@ module xtc_snap
 
   xtc_sram_128x64 u_sram_2_1 (
     .clk   (core_clk),
-    .ce    (sram_write || sram_read[2][1]),
+    .ce    (sram_enable[2][1]),
     .we    (sram_write),
     .addr  (sram_address),
     .wdata (write_word[2][1]),
@@ -109,7 +109,7 @@ module xtc_snap
 
   xtc_sram_128x64 u_sram_3_0 (
     .clk   (core_clk),
-    .ce    (sram_write || sram_read[3][0]),
+    .ce    (sram_enable[3][0]),
     .we    (sram_write),
     .addr  (sram_address),
     .wdata (write_word[3][0]),
@@ -118,7 +118,7 @@ module xtc_snap
 
   xtc_sram_128x64 u_sram_3_1 (
     .clk   (core_clk),
-    .ce    (sram_write || sram_read[3][1]),
+    .ce    (sram_enable[3][1]),
     .we    (sram_write),
     .addr  (sram_address),
     .wdata (write_word[3][1]),
@@ -127,7 +127,7 @@ module xtc_snap
 
   xtc_sram_128x64 u_sram_4_0 (
     .clk   (core_clk),
-    .ce    (sram_write || sram_read[4][0]),
+    .ce    (sram_enable[4][0]),
     .we    (sram_write),
     .addr  (sram_address),
     .wdata (write_word[4][0]),
@@ -136,7 +136,7 @@ module xtc_snap
 
   xtc_sram_128x64 u_sram_4_1 (
     .clk   (core_clk),
-    .ce    (sram_write || sram_read[4][1]),
+    .ce    (sram_enable[4][1]),
     .we    (sram_write),
     .addr  (sram_address),
     .wdata (write_word[4][1]),
@@ -145,7 +145,7 @@ module xtc_snap
 
   xtc_sram_128x64 u_sram_5_0 (
     .clk   (core_clk),
-    .ce    (sram_write || sram_read[5][0]),
+    .ce    (sram_enable[5][0]),
     .we    (sram_write),
     .addr  (sram_address),
     .wdata (write_word[5][0]),
@@ -154,7 +154,7 @@ module xtc_snap
 
   xtc_sram_128x64 u_sram_5_1 (
     .clk   (core_clk),
-    .ce    (sram_write || sram_read[5][1]),
+    .ce    (sram_enable[5][1]),
     .we    (sram_write),
     .addr  (sram_address),
     .wdata (write_word[5][1]),
@@ -163,7 +163,7 @@ module xtc_snap
 
   xtc_sram_128x64 u_sram_6_0 (
     .clk   (core_clk),
-    .ce    (sram_write || sram_read[6][0]),
+    .ce    (sram_enable[6][0]),
     .we    (sram_write),
     .addr  (sram_address),
     .wdata (write_word[6][0]),
@@ -172,7 +172,7 @@ module xtc_snap
 
   xtc_sram_128x64 u_sram_6_1 (
     .clk   (core_clk),
-    .ce    (sram_write || sram_read[6][1]),
+    .ce    (sram_enable[6][1]),
     .we    (sram_write),
     .addr  (sram_address),
     .wdata (write_word[6][1]),
@@ -181,7 +181,7 @@ module xtc_snap
 
   xtc_sram_128x64 u_sram_7_0 (
     .clk   (core_clk),
-    .ce    (sram_write || sram_read[7][0]),
+    .ce    (sram_enable[7][0]),
     .we    (sram_write),
     .addr  (sram_address),
     .wdata (write_word[7][0]),
@@ -190,7 +190,7 @@ module xtc_snap
 
   xtc_sram_128x64 u_sram_7_1 (
     .clk   (core_clk),
-    .ce    (sram_write || sram_read[7][1]),
+    .ce    (sram_enable[7][1]),
     .we    (sram_write),
     .addr  (sram_address),
     .wdata (write_word[7][1]),

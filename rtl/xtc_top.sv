@@ -352,7 +352,7 @@ module xtc_top
   // Snapshot and LMS
   // ==========================================================================
   logic                               sram_write;
-  logic [LANES-1:0][1:0]              sram_read;
+  logic [LANES-1:0][1:0]              sram_enable;
   logic [6:0]                         sram_address;
   logic [LANES-1:0][1:0][63:0]        sram_data;
   logic                               freeze;
@@ -371,7 +371,7 @@ module xtc_top
     .lane_valid   (lane_valid),
     .lane_err     (lane_err),
     .sram_write   (sram_write),
-    .sram_read    (sram_read),
+    .sram_enable  (sram_enable),
     .sram_address (sram_address),
     .sram_data    (sram_data)
   );
@@ -391,7 +391,7 @@ module xtc_top
     .busy            (busy),
     .updates         (updates),
     .sram_write      (sram_write),
-    .sram_read       (sram_read),
+    .sram_enable     (sram_enable),
     .sram_address    (sram_address),
     .sram_data       (sram_data),
     .coef            (coef)

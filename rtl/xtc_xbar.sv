@@ -20,10 +20,9 @@ module xtc_xbar
   // Select registers
   // ==========================================================================
   // Position j of a victim's one-hot select stands for lane j below the
-  // victim and lane j + 1 above it, so the victim itself has no position and
-  // a select of the own lane leaves the register all zero.
+  // victim and lane j + 1 above it. The enable is folded into the register,
+  // so a disabled slot or a select of the own lane leaves it all zero.
   logic [LANES-1:0][SLOTS-1:0][OTHERS-1:0] select_q;
-  logic [LANES-1:0][SLOTS-1:0]             enable_q;
 
   always_ff @(posedge core_clk) begin
     for (int victim = 0; victim < LANES; victim++) begin
@@ -32,45 +31,27 @@ module xtc_xbar
           if (core_rst) begin
             select_q[victim][slot][position] <= 1'b0;
           end else begin
-            select_q[victim][slot][position] <= select_source[victim][slot] == 3'((position < victim) ? position : position + 1);
+            select_q[victim][slot][position] <= select_enable[victim][slot] && select_source[victim][slot] == 3'((position < victim) ? position : position + 1);
           end
         end
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      enable_q <= '0;
-    end else begin
-      enable_q <= select_enable;
-    end
-  end
-
   // ==========================================================================
   // AND-OR selection
   // ==========================================================================
-  // A source contributes only with its valid bit, so an invalid slot carries
-  // zero data even while the source lane's eb_q still holds a word.
-  logic [LANES-1:0][SLOTS-1:0][OTHERS-1:0] pick;
-
+  // A lane holds eb_q at zero while its valid bit is low, so the decisions
+  // need no gating by valid to deliver zero data in an invalid slot. This
+  // keeps the valid wire out of the 96-bit select fan-out on the hop.
   always_comb begin
     for (int victim = 0; victim < LANES; victim++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
+        agg_valid[victim][slot] = 1'b0;
+        agg_dec[victim][slot]   = '0;
         for (int position = 0; position < OTHERS; position++) begin
-          pick[victim][slot][position] = select_q[victim][slot][position] && enable_q[victim][slot] && lane_valid[(position < victim) ? position : position + 1];
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int victim = 0; victim < LANES; victim++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        agg_valid[victim][slot] = |pick[victim][slot];
-        agg_dec[victim][slot] = '0;
-        for (int position = 0; position < OTHERS; position++) begin
-          agg_dec[victim][slot] = agg_dec[victim][slot] | ({DEC_W{pick[victim][slot][position]}} & lane_dec[(position < victim) ? position : position + 1]);
+          agg_valid[victim][slot] = agg_valid[victim][slot] || (select_q[victim][slot][position] && lane_valid[(position < victim) ? position : position + 1]);
+          agg_dec[victim][slot]   = agg_dec[victim][slot] | ({DEC_W{select_q[victim][slot][position]}} & lane_dec[(position < victim) ? position : position + 1]);
         end
       end
     end
