@@ -281,45 +281,47 @@ module xtc_csr
   localparam logic [9:0] WORD_RUNNING = 10'h006;
 
   logic [9:0] word;
-  logic [2:0] lane_index;
-  logic       slot_index;
-  logic       is_id;
-  logic       is_ctrl;
-  logic       is_status;
-  logic       is_levels;
-  logic       is_trim;
-  logic       is_slip;
-  logic       is_running;
-  logic       is_ebstat;
-  logic       is_sel;
-  logic       is_coef;
+  logic [2:0] lane_index_q;
+  logic       slot_index_q;
+  logic       is_id_q;
+  logic       is_ctrl_q;
+  logic       is_status_q;
+  logic       is_levels_q;
+  logic       is_trim_q;
+  logic       is_slip_q;
+  logic       is_running_q;
+  logic       is_ebstat_q;
+  logic       is_sel_q;
+  logic       is_coef_q;
   logic       coef_slot_active;
 
   assign word         = request_write_q ? write_address_q : read_address_q;
   assign access_write = access_q && request_write_q;
 
-  assign is_id      = word == WORD_ID;
-  assign is_ctrl    = word == WORD_CTRL;
-  assign is_status  = word == WORD_STATUS;
-  assign is_levels  = word == WORD_LEVELS;
-  assign is_trim    = word == WORD_TRIM;
-  assign is_slip    = word == WORD_SLIP;
-  assign is_running = word == WORD_RUNNING;
-  assign is_ebstat  = word[9:3] == 7'h01;
-  assign is_sel     = word[9:3] == 7'h02;
-  assign is_coef    = word[9:4] == 6'h02;
+  // The held address is decoded one cycle before the access, so the read
+  // multiplexer and the write enables start from registers
+  always_ff @(posedge core_clk) begin
+    is_id_q      <= word == WORD_ID;
+    is_ctrl_q    <= word == WORD_CTRL;
+    is_status_q  <= word == WORD_STATUS;
+    is_levels_q  <= word == WORD_LEVELS;
+    is_trim_q    <= word == WORD_TRIM;
+    is_slip_q    <= word == WORD_SLIP;
+    is_running_q <= word == WORD_RUNNING;
+    is_ebstat_q  <= word[9:3] == 7'h01;
+    is_sel_q     <= word[9:3] == 7'h02;
+    is_coef_q    <= word[9:4] == 6'h02;
+    lane_index_q <= (word[9:4] == 6'h02) ? word[3:1] : word[2:0];
+    slot_index_q <= word[0];
+  end
 
-  // EBSTAT and SEL index the lane by word[2:0], COEF by word[3:1] and word[0]
-  assign lane_index = is_coef ? word[3:1] : word[2:0];
-  assign slot_index = word[0];
-
-  assign coef_slot_active = select_enable[lane_index][slot_index] && select_source[lane_index][slot_index] != lane_index;
+  assign coef_slot_active = select_enable[lane_index_q][slot_index_q] && select_source[lane_index_q][slot_index_q] != lane_index_q;
 
   always_comb begin
     access_error = 1'b0;
-    if (!(is_id || is_ctrl || is_status || is_levels || is_trim || is_slip || is_running || is_ebstat || is_sel || is_coef)) begin
+    if (!(is_id_q || is_ctrl_q || is_status_q || is_levels_q || is_trim_q || is_slip_q || is_running_q || is_ebstat_q || is_sel_q || is_coef_q)) begin
       access_error = 1'b1;
-    end else if (request_write_q && is_coef && !(freeze && coef_slot_active)) begin
+    end else if (request_write_q && is_coef_q && !(freeze && coef_slot_active)) begin
       access_error = 1'b1;
     end
   end
@@ -340,16 +342,16 @@ module xtc_csr
       outer_q   <= 8'd96;
       ebuf_trim <= '0;
     end else if (access_write) begin
-      if (is_ctrl && write_strobe_q[0]) begin
+      if (is_ctrl_q && write_strobe_q[0]) begin
         freeze <= write_data_q[0];
       end
-      if (is_levels && write_strobe_q[0]) begin
+      if (is_levels_q && write_strobe_q[0]) begin
         inner_q <= write_data_q[7:0];
       end
-      if (is_levels && write_strobe_q[1]) begin
+      if (is_levels_q && write_strobe_q[1]) begin
         outer_q <= write_data_q[15:8];
       end
-      if (is_trim && write_strobe_q[0]) begin
+      if (is_trim_q && write_strobe_q[0]) begin
         ebuf_trim <= write_data_q[LANES-1:0];
       end
     end
@@ -361,7 +363,7 @@ module xtc_csr
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       slip_pulse[lane] = ebuf_status[lane][4];
-      slip_clear[lane] = access_write && is_slip && write_strobe_q[0] && write_data_q[lane];
+      slip_clear[lane] = access_write && is_slip_q && write_strobe_q[0] && write_data_q[lane];
     end
   end
 
@@ -374,11 +376,21 @@ module xtc_csr
   end
 
   // Crossbar selects: a write that changes a slot's source or enable reports
-  // the change to the LMS, which clears the slot's coefficients
+  // the change to the LMS, which clears the slot's coefficients. The
+  // comparison with the held write data is registered ahead of the access,
+  // like the decode.
+  logic [SLOTS-1:0] select_differs_q;
+
+  always_ff @(posedge core_clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      select_differs_q[slot] <= write_data_q[8 * slot +: 4] != {select_enable[word[2:0]][slot], select_source[word[2:0]][slot]};
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        select_change[lane][slot] = access_write && is_sel && word[2:0] == 3'(lane) && write_strobe_q[slot] && write_data_q[8 * slot +: 4] != {select_enable[lane][slot], select_source[lane][slot]};
+        select_change[lane][slot] = access_write && is_sel_q && lane_index_q == 3'(lane) && write_strobe_q[slot] && select_differs_q[slot];
       end
     end
   end
@@ -399,9 +411,9 @@ module xtc_csr
 
   // Coefficient writes go to the store in the LMS
   always_comb begin
-    coef_write      = access_write && is_coef && !access_error;
-    coef_write_lane = word[3:1];
-    coef_write_slot = word[0];
+    coef_write      = access_write && is_coef_q && !access_error;
+    coef_write_lane = lane_index_q;
+    coef_write_slot = slot_index_q;
     for (int tap = 0; tap < TAPS; tap++) begin
       coef_write_mask[tap] = write_strobe_q[tap];
       coef_write_data[tap] = write_data_q[8 * tap +: COEF_W];
@@ -416,42 +428,42 @@ module xtc_csr
   always_comb begin
     coef_word = '0;
     for (int tap = 0; tap < TAPS; tap++) begin
-      coef_word[8 * tap +: 8] = 8'(signed'(coef[lane_index][slot_index][tap]));
+      coef_word[8 * tap +: 8] = 8'(signed'(coef[lane_index_q][slot_index_q][tap]));
     end
   end
 
   always_comb begin
     read_value = '0;
-    if (is_id) begin
+    if (is_id_q) begin
       read_value = 32'h5854_4300 + 32'(TAPS);
     end
-    if (is_ctrl) begin
+    if (is_ctrl_q) begin
       read_value = {31'b0, freeze};
     end
-    if (is_status) begin
+    if (is_status_q) begin
       read_value = {updates, 15'b0, busy};
     end
-    if (is_levels) begin
+    if (is_levels_q) begin
       read_value = {16'b0, outer_q, inner_q};
     end
-    if (is_trim) begin
+    if (is_trim_q) begin
       read_value = {24'b0, ebuf_trim};
     end
-    if (is_slip) begin
+    if (is_slip_q) begin
       read_value = {24'b0, slip_q};
     end
-    if (is_running) begin
+    if (is_running_q) begin
       for (int lane = 0; lane < LANES; lane++) begin
         read_value[lane] = ebuf_status[lane][3];
       end
     end
-    if (is_ebstat) begin
-      read_value = {28'b0, ebuf_status[lane_index][3:0]};
+    if (is_ebstat_q) begin
+      read_value = {28'b0, ebuf_status[lane_index_q][3:0]};
     end
-    if (is_sel) begin
-      read_value = {20'b0, select_enable[lane_index][1], select_source[lane_index][1], 4'b0, select_enable[lane_index][0], select_source[lane_index][0]};
+    if (is_sel_q) begin
+      read_value = {20'b0, select_enable[lane_index_q][1], select_source[lane_index_q][1], 4'b0, select_enable[lane_index_q][0], select_source[lane_index_q][0]};
     end
-    if (is_coef) begin
+    if (is_coef_q) begin
       read_value = coef_word;
     end
   end

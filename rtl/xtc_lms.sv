@@ -34,7 +34,7 @@ module xtc_lms
   localparam int TERMS        = SAMPLES / 2;
   localparam int HISTORY      = (TAPS > 2) ? TAPS - 2 : 1;
   localparam int COUNT_W      = 5;
-  localparam int SUM_BITS     = 13;
+  localparam int TOTAL_W      = 12;
   localparam int COEF_MAX     = (1 << (COEF_W - 1)) - 1;
   localparam int COEF_MIN     = -(1 << (COEF_W - 1));
 
@@ -53,10 +53,10 @@ module xtc_lms
   logic [2:0] victim_next;
   logic       pass_start;
   logic       pass_end;
-  logic       stage_accumulate_last_q;
+  logic       stage_decide_last_q;
 
   assign busy       = snapping_q || reading_q || draining_q;
-  assign pass_end   = draining_q && stage_accumulate_last_q;
+  assign pass_end   = draining_q && stage_decide_last_q;
   assign pass_start = (snapping_q && address_q == 7'(LAST_ADDRESS)) || (pass_end && victim_q != 3'(LANES - 1));
   assign victim_next = snapping_q ? 3'd0 : victim_q + 3'd1;
 
@@ -254,12 +254,14 @@ module xtc_lms
   end
 
   // ==========================================================================
-  // Stage 4: correlation of one address
+  // Stage 4: agreements of one address
   // ==========================================================================
-  // Each term is +1 for a sign agreement and -1 otherwise, so the address
-  // contributes twice the agreements minus the terms taken. A term is taken
-  // when the victim word and the aggressor word of its decision are valid.
-  // The term before sample 0 is left out at address 0.
+  // Each taken term is +1 for a sign agreement and -1 otherwise. A term is
+  // taken when the victim word and the aggressor word of its decision are
+  // valid, and the term before sample 0 is left out at address 0. Here only
+  // the agreements of the terms within the word are counted. The one term
+  // that a tap after the cursor takes from the previous word (TAPS is 4 at
+  // most) is compared in the next stage.
   function automatic logic [COUNT_W-1:0] count_ones(input logic [TERMS-1:0] bits);
     logic [COUNT_W-1:0] total;
     total = '0;
@@ -269,42 +271,33 @@ module xtc_lms
     return total;
   endfunction
 
-  // Taps after the cursor (k = tap - 1 > 0) take k / 2 rounded up of their
-  // terms from the previous word
-  function automatic int edge_terms(input int tap);
-    return (tap > 1) ? tap / 2 : 0;
+  function automatic bit has_edge_term(input int tap);
+    return tap > 1;
   endfunction
 
-  logic [SLOTS-1:0]                          main_taken;
-  logic [SLOTS-1:0]                          edge_taken;
-  logic [SLOTS-1:0][TAPS-1:0][TERMS-1:0]     agree;
-  logic [SLOTS-1:0][TAPS-1:0][COUNT_W-1:0]   agree_count;
-  logic [SLOTS-1:0][TAPS-1:0][COUNT_W-1:0]   taken_count;
-  logic [SLOTS-1:0][TAPS-1:0][COUNT_W+1:0]   correlation;
+  logic [SLOTS-1:0][TAPS-1:0][TERMS-1:0]     main_agree;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      main_taken[slot] = victim_valid_q && agg_valid_q[slot];
-      edge_taken[slot] = victim_valid_q && previous_valid_q[slot] && !stage_select_first_q;
       for (int tap = 0; tap < TAPS; tap++) begin
         for (int term = 0; term < TERMS; term++) begin
           if (2 * term - (tap - 1) >= 0) begin
-            agree[slot][tap][term] = main_taken[slot] && err_q[term] == sign_q[slot][2 * term - (tap - 1)];
+            main_agree[slot][tap][term] = err_q[term] == sign_q[slot][2 * term - (tap - 1)];
           end else begin
-            agree[slot][tap][term] = edge_taken[slot] && err_q[term] == previous_sign_q[slot][HISTORY + 2 * term - (tap - 1)];
+            main_agree[slot][tap][term] = 1'b0;
           end
         end
-        agree_count[slot][tap] = count_ones(agree[slot][tap]);
-        taken_count[slot][tap] = COUNT_W'(main_taken[slot] ? TERMS - edge_terms(tap) : 0) + COUNT_W'(edge_taken[slot] ? edge_terms(tap) : 0);
-        correlation[slot][tap] = {1'b0, agree_count[slot][tap], 1'b0} - {2'b0, taken_count[slot][tap]};
       end
     end
   end
 
   logic                                      stage_count_valid_q;
-  logic                                      stage_count_first_q;
   logic                                      stage_count_last_q;
-  logic [SLOTS-1:0][TAPS-1:0][COUNT_W+1:0]   correlation_q;
+  logic [SLOTS-1:0][TAPS-1:0][COUNT_W-1:0]   main_count_q;
+  logic [SLOTS-1:0]                          main_taken_q;
+  logic [SLOTS-1:0]                          edge_taken_q;
+  logic                                      edge_err_q;
+  logic [SLOTS-1:0][HISTORY-1:0]             edge_sign_q;
 
   always_ff @(posedge core_clk) begin
     if (core_rst || freeze) begin
@@ -315,15 +308,47 @@ module xtc_lms
   end
 
   always_ff @(posedge core_clk) begin
-    stage_count_first_q <= stage_select_first_q;
     stage_count_last_q  <= stage_select_last_q;
-    correlation_q       <= correlation;
+    edge_err_q          <= err_q[0];
+    edge_sign_q         <= previous_sign_q;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      main_taken_q[slot] <= victim_valid_q && agg_valid_q[slot];
+      edge_taken_q[slot] <= victim_valid_q && previous_valid_q[slot] && !stage_select_first_q;
+      for (int tap = 0; tap < TAPS; tap++) begin
+        main_count_q[slot][tap] <= count_ones(main_agree[slot][tap]);
+      end
+    end
   end
 
   // ==========================================================================
   // Stage 5: accumulation
   // ==========================================================================
-  logic [SLOTS-1:0][TAPS-1:0][SUM_BITS-1:0] sum_q;
+  // Agreements and disagreements of the taken terms are counted apart over
+  // the pass, so the sign of their difference needs only a comparison. The
+  // totals clear in every idle cycle of this stage. Passes are separated by
+  // their drain, so each pass starts from zero, and the clear at the end of
+  // the pass comes after the decision stage has read them.
+  logic [SLOTS-1:0][TAPS-1:0]               edge_agree;
+  logic [SLOTS-1:0][TAPS-1:0]               edge_disagree;
+  logic [SLOTS-1:0][TAPS-1:0][COUNT_W-1:0]  main_disagree;
+  logic [SLOTS-1:0][TAPS-1:0][TOTAL_W-1:0]  agree_total_q;
+  logic [SLOTS-1:0][TAPS-1:0][TOTAL_W-1:0]  disagree_total_q;
+  logic                                     stage_accumulate_last_q;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        if (has_edge_term(tap)) begin
+          edge_agree[slot][tap]    = edge_taken_q[slot] && edge_err_q == edge_sign_q[slot][HISTORY + 1 - tap];
+          edge_disagree[slot][tap] = edge_taken_q[slot] && edge_err_q != edge_sign_q[slot][HISTORY + 1 - tap];
+        end else begin
+          edge_agree[slot][tap]    = 1'b0;
+          edge_disagree[slot][tap] = 1'b0;
+        end
+        main_disagree[slot][tap] = COUNT_W'(TERMS - int'(has_edge_term(tap))) - main_count_q[slot][tap];
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst || freeze) begin
@@ -336,11 +361,36 @@ module xtc_lms
   always_ff @(posedge core_clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int tap = 0; tap < TAPS; tap++) begin
-        if (stage_count_valid_q && stage_count_first_q) begin
-          sum_q[slot][tap] <= SUM_BITS'(signed'(correlation_q[slot][tap]));
-        end else if (stage_count_valid_q) begin
-          sum_q[slot][tap] <= sum_q[slot][tap] + SUM_BITS'(signed'(correlation_q[slot][tap]));
+        if (!stage_count_valid_q) begin
+          agree_total_q[slot][tap]    <= '0;
+          disagree_total_q[slot][tap] <= '0;
+        end else begin
+          agree_total_q[slot][tap]    <= agree_total_q[slot][tap] + TOTAL_W'(main_taken_q[slot] ? main_count_q[slot][tap] : '0) + TOTAL_W'(edge_agree[slot][tap]);
+          disagree_total_q[slot][tap] <= disagree_total_q[slot][tap] + TOTAL_W'(main_taken_q[slot] ? main_disagree[slot][tap] : '0) + TOTAL_W'(edge_disagree[slot][tap]);
         end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stage 6: step decision
+  // ==========================================================================
+  logic [SLOTS-1:0][TAPS-1:0] step_up_q;
+  logic [SLOTS-1:0][TAPS-1:0] step_down_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || freeze) begin
+      stage_decide_last_q <= 1'b0;
+    end else begin
+      stage_decide_last_q <= stage_accumulate_last_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        step_up_q[slot][tap]   <= agree_total_q[slot][tap] > disagree_total_q[slot][tap];
+        step_down_q[slot][tap] <= agree_total_q[slot][tap] < disagree_total_q[slot][tap];
       end
     end
   end
@@ -363,17 +413,25 @@ module xtc_lms
     end
   end
 
+  // The write-back may use the slot state of the previous cycle, because a
+  // change in that cycle has already set the discard flag
+  logic [SLOTS-1:0] victim_active_q;
+
+  always_ff @(posedge core_clk) begin
+    victim_active_q <= victim_active;
+  end
+
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      write_back[slot] = pass_end && !freeze && victim_active[slot] && !discard_q[slot] && !select_change[victim_q][slot];
+      write_back[slot] = pass_end && !freeze && victim_active_q[slot] && !discard_q[slot] && !select_change[victim_q][slot];
     end
   end
 
-  function automatic logic [COEF_W-1:0] step(input logic [COEF_W-1:0] value, input logic [SUM_BITS-1:0] sum);
-    if (!sum[SUM_BITS-1] && sum != '0 && value != COEF_W'(COEF_MAX)) begin
+  function automatic logic [COEF_W-1:0] step(input logic [COEF_W-1:0] value, input logic up, input logic down);
+    if (up && value != COEF_W'(COEF_MAX)) begin
       return value + COEF_W'(1);
     end
-    if (sum[SUM_BITS-1] && value != COEF_W'(COEF_MIN)) begin
+    if (down && value != COEF_W'(COEF_MIN)) begin
       return value - COEF_W'(1);
     end
     return value;
@@ -391,7 +449,7 @@ module xtc_lms
           if (core_rst || select_change[lane][slot]) begin
             coef[lane][slot][tap] <= '0;
           end else if (write_back[slot] && victim_q == 3'(lane)) begin
-            coef[lane][slot][tap] <= step(coef[lane][slot][tap], sum_q[slot][tap]);
+            coef[lane][slot][tap] <= step(coef[lane][slot][tap], step_up_q[slot][tap], step_down_q[slot][tap]);
           end else if (coef_write && coef_write_lane == 3'(lane) && coef_write_slot == 1'(slot) && coef_write_mask[tap]) begin
             coef[lane][slot][tap] <= coef_write_data[tap];
           end
