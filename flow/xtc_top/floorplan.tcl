@@ -6,6 +6,7 @@ source flow/xtc_top/design.tcl
 read_verilog $::env(TOP_NETLIST)
 link_design xtc_top
 read_sdc constraints/xtc_top.func.sdc
+flow_hook constraints
 
 set block [ord::get_db_block]
 
@@ -120,10 +121,11 @@ tapcell -distance $kit_tap_distance -tapcell_master $kit_tap_cell -endcap_master
     -halo_width_x 1.08 -halo_width_y 0.54 -row_min_width 4.0
 
 # ----------------------------------------------------------------------------
-# Pins and power grid
+# Pins, power grid and scan flops
 # ----------------------------------------------------------------------------
 source flow/xtc_top/pins.tcl
 source flow/xtc_top/pdn.tcl
+source flow/xtc_lane/scan_swap.tcl
 
 # ----------------------------------------------------------------------------
 # Checks and database
@@ -131,5 +133,4 @@ source flow/xtc_top/pdn.tcl
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db  [file join $build_dir floorplan.odb]
-write_def [file join $build_dir floorplan.def]
+save_stage $build_dir floorplan

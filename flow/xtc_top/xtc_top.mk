@@ -7,7 +7,7 @@ TOP_SDC_FUNC   := constraints/xtc_top.func.sdc
 TOP_SDC_SHIFT  := constraints/xtc_top.shift.sdc
 TOP_SDC        := constraints/xtc_top.common.sdc $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
 TOP_KIT        := flow/common/kit.tcl
-TOP_SCRIPTS    := flow/xtc_top/design.tcl flow/xtc_top/report.tcl
+TOP_SCRIPTS    := flow/common/session.tcl $(PNR_HOOKS) flow/xtc_top/design.tcl flow/xtc_top/report.tcl
 
 # The lane enters as its abstract and slow timing view, written by the lane
 # flow. Without the timing view its paths are left untimed.
@@ -52,7 +52,7 @@ top-synth: $(TOP_BUILD)/synth.v
 # ----------------------------------------------------------------------------
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.v $(LANE_LEF) $(TOP_SCRIPTS) \
                               flow/xtc_top/floorplan.tcl flow/xtc_top/pins.tcl \
-                              flow/xtc_top/pdn.tcl FORCE
+                              flow/xtc_top/pdn.tcl flow/xtc_lane/scan_swap.tcl FORCE
 	@$(STAMP)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp
@@ -64,7 +64,7 @@ top-floorplan: $(TOP_BUILD)/floorplan.odb
 # Placement
 # ----------------------------------------------------------------------------
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(TOP_SCRIPTS) \
-                          flow/xtc_top/place.tcl FORCE
+                          flow/xtc_top/place.tcl flow/xtc_top/scan_stitch.tcl FORCE
 	@$(STAMP)
 
 $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def &: $(TOP_BUILD)/place.stamp
