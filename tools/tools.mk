@@ -47,5 +47,14 @@ endef
 # $(call picture,SCRIPT,LOG) renders a layout with OpenROAD's viewer.
 define picture
 mkdir -p $(dir $(2))
-QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads $(THREADS) -gui -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# $(EQ) DIR TOP NETLIST STAGES 'REMOVED PORTS' 'CLOCKS' 'CONSTANTS' SOURCES
+# proves a netlist equal to its RTL with eqcheck, on the SS Liberty files.
+EQ_WALL_S ?= 1200
+EQ_LIBS   := $(shell tclsh flow/common/libs.tcl SS)
+EQ         = EQ_LIBS='$(EQ_LIBS)' THREADS='$(THREADS)' EQ_WALL_S='$(EQ_WALL_S)' tools/equivalence.sh
