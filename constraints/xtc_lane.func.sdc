@@ -10,6 +10,9 @@
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Outside shift mode the tester holds scan_clk and the chains' inputs low
+set_case_analysis 0 [get_ports {scan_clk scan_in[*]}]
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -114,10 +117,8 @@ set lane_reset [get_ports lane_rst_n]
 set_max_delay 450 -ignore_clock_latency -from $lane_reset
 set_false_path -hold -from $lane_reset
 
-# The chains shift only in shift mode. Here scan_in is held and scan_out is
-# ignored, so both are bounded like asynchronous pins, with no hold check, to
-# keep the wires to the first and from the last flop of each chain short.
-set_max_delay 903.3 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
+# The chains shift only in shift mode, and here the tester ignores scan_out.
+# It is bounded like an asynchronous pin, with no hold check, to keep the
+# wire from the last flop of each chain short.
 set_max_delay 903.3 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]

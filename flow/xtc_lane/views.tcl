@@ -1,0 +1,31 @@
+# ============================================================================
+# views.tcl : lane abstract and timing view of one corner
+# ============================================================================
+# VIEW_CORNER names the corner (SS, TT or FF), VIEW_DB the stage. One corner a
+# session: with several loaded, every view would get the slow clock-to-output.
+# The SS session also writes the abstract.
+
+source flow/common/session.tcl
+
+set build  [file normalize $::env(LANE_BUILD)]
+set corner $::env(VIEW_CORNER)
+set views  [file join $build views]
+file mkdir $views
+
+read_kit $corner
+read_db [file join $build $::env(VIEW_DB).odb]
+
+# The boundary's driving cell would be counted into every arc of the view
+set ::env(SDC_FOR_VIEWS) 1
+read_sdc constraints/xtc_lane.func.sdc
+read_wire_values
+estimate_parasitics -placement
+
+write_timing_model -library_name xtc_lane_$corner -cell_name xtc_lane \
+    [file join $views xtc_lane_$corner.lib]
+
+# The lane routes on M1 to M5, so the abstract blocks those layers over the
+# whole lane and leaves the top its M6 and M7.
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers [file join $views xtc_lane.lef]
+}
