@@ -232,9 +232,10 @@ module xtc_csr
     end
   end
 
-  assign s_axi_bvalid = axi_state_q == AXI_WRITE_RESPONSE;
+  // Responses drop at once with the AXI reset, like the ready signals
+  assign s_axi_bvalid = axi_rst_n && axi_state_q == AXI_WRITE_RESPONSE;
   assign s_axi_bresp  = response_error_q ? RESP_SLVERR : RESP_OKAY;
-  assign s_axi_rvalid = axi_state_q == AXI_READ_RESPONSE;
+  assign s_axi_rvalid = axi_rst_n && axi_state_q == AXI_READ_RESPONSE;
   assign s_axi_rresp  = response_error_q ? RESP_SLVERR : RESP_OKAY;
   assign s_axi_rdata  = response_data_q;
 
