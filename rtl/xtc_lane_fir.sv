@@ -83,23 +83,45 @@ module xtc_lane_fir
   // ==========================================================================
   // Coefficient port registers
   // ==========================================================================
-  // Each coefficient is held as its four products -c, -3c, +c, +3c, indexed by
-  // the decision code (+1, +3, -1, -3), so a product is a plain selection.
-  logic [COEFS-1:0][3:0][PRODUCT_W-1:0] product_q;
+  // The four products -c, -3c, +c and +3c are indexed by the decision code
+  // (+1, +3, -1, -3). Bits that two products share for every c are held once,
+  // so that no two of the 22 registers per coefficient are equal. -c and +3c
+  // share bit 1, as do +c and -3c; +c and +3c share the sign, as do -c and -3c.
+  logic [COEFS-1:0][PRODUCT_W-1:0] single;
+  logic [COEFS-1:0][PRODUCT_W-1:0] triple;
+  logic [COEFS-1:0][PRODUCT_W-1:0] minus_single;
+  logic [COEFS-1:0][PRODUCT_W-1:0] minus_triple;
+
+  for (genvar coef = 0; coef < COEFS; coef++) begin : g_port
+    assign single[coef]       = {{(PRODUCT_W - COEF_W){coef_in[COEF_W*coef+COEF_W-1]}}, coef_in[COEF_W*coef +: COEF_W]};
+    assign triple[coef]       = single[coef] + {single[coef][PRODUCT_W-2:0], 1'b0};
+    assign minus_single[coef] = -single[coef];
+    assign minus_triple[coef] = -triple[coef];
+  end
+
+  logic [COEFS-1:0][COEF_W-1:0] coef_q;
+  logic [COEFS-1:0][COEF_W:1]   triple_q;
+  logic [COEFS-1:0][COEF_W:2]   minus_q;
+  logic [COEFS-1:0][COEF_W:2]   minus_triple_q;
+
+  always_ff @(posedge core_clk) begin
+    for (int coef = 0; coef < COEFS; coef++) begin
+      coef_q[coef]         <= single[coef][COEF_W-1:0];
+      triple_q[coef]       <= triple[coef][COEF_W:1];
+      minus_q[coef]        <= minus_single[coef][COEF_W:2];
+      minus_triple_q[coef] <= minus_triple[coef][COEF_W:2];
+    end
+  end
+
+  logic [COEFS-1:0][3:0][PRODUCT_W-1:0] choices;
 
   for (genvar coef = 0; coef < COEFS; coef++) begin : g_coef
-    logic [PRODUCT_W-1:0] single;
-    logic [PRODUCT_W-1:0] triple;
-
-    assign single = {{(PRODUCT_W - COEF_W){coef_in[COEF_W*coef+COEF_W-1]}}, coef_in[COEF_W*coef +: COEF_W]};
-    assign triple = single + {single[PRODUCT_W-2:0], 1'b0};
-
-    always_ff @(posedge core_clk) begin
-      product_q[coef][0] <= -single;
-      product_q[coef][1] <= -triple;
-      product_q[coef][2] <= single;
-      product_q[coef][3] <= triple;
-    end
+    logic [COEF_W-1:0] c;
+    assign c = coef_q[coef];
+    assign choices[coef][0] = {minus_q[coef][COEF_W], minus_q[coef], triple_q[coef][1], c[0]};
+    assign choices[coef][1] = {minus_q[coef][COEF_W], minus_triple_q[coef], c[1], c[0]};
+    assign choices[coef][2] = {{(PRODUCT_W - COEF_W){c[COEF_W-1]}}, c};
+    assign choices[coef][3] = {c[COEF_W-1], triple_q[coef], c[0]};
   end
 
   // ==========================================================================
@@ -174,7 +196,7 @@ module xtc_lane_fir
           // added at E+3 from the next aggressor word
           assign pool[0][INDEX] = '0;
         end else begin : g_in_window
-          assign pool[0][INDEX] = product(product_q[INDEX],
+          assign pool[0][INDEX] = product(choices[INDEX],
                                           window_dec[slot][SOURCE+HISTORY],
                                           window_valid[slot][SOURCE+HISTORY]);
         end
@@ -209,13 +231,15 @@ module xtc_lane_fir
   end
 
   logic [SAMPLES-1:0][SUM_W-1:0] partial_sum_q;
-  logic [SAMPLES-1:0][SUM_W-1:0] partial_carry_q;
+  logic [SAMPLES-1:0][SUM_W-1:1] partial_carry_q;
   logic [2*ERR_W-1:0]            dec_e2;
   logic                          valid_e2;
 
   always_ff @(posedge core_clk) begin
     partial_sum_q   <= stage_sum;
-    partial_carry_q <= stage_carry;
+    for (int sample = 0; sample < SAMPLES; sample++) begin
+      partial_carry_q[sample] <= stage_carry[sample][SUM_W-1:1];
+    end
     dec_e2          <= dec_d;
   end
 
@@ -233,7 +257,7 @@ module xtc_lane_fir
   logic [SOFT_BUS_W-1:0] det_next;
 
   for (genvar sample = 0; sample < SAMPLES - 1; sample++) begin : g_final
-    assign det_next[SOFT_W*sample +: SOFT_W] = saturate(partial_sum_q[sample] + partial_carry_q[sample]);
+    assign det_next[SOFT_W*sample +: SOFT_W] = saturate(partial_sum_q[sample] + {partial_carry_q[sample], 1'b0});
   end
 
   // agg_q now holds the next word, whose decision 0 and valid bit feed k = -1
@@ -241,12 +265,12 @@ module xtc_lane_fir
   logic [SLOTS:0][SUM_W-1:0] late_carry;
 
   assign late_sum[0]   = partial_sum_q[SAMPLES-1];
-  assign late_carry[0] = partial_carry_q[SAMPLES-1];
+  assign late_carry[0] = {partial_carry_q[SAMPLES-1], 1'b0};
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_late
     logic [SUM_W-1:0] late_product;
 
-    assign late_product = product(product_q[slot*TAPS], agg_q[slot][1:0], agg_q[slot][DEC_W]);
+    assign late_product = product(choices[slot*TAPS], agg_q[slot][1:0], agg_q[slot][DEC_W]);
 
     assign late_sum[slot+1]   = late_sum[slot] ^ late_carry[slot] ^ late_product;
     assign late_carry[slot+1] = majority(late_sum[slot], late_carry[slot], late_product) << 1;

@@ -29,6 +29,8 @@ package xtc_pkg;
   localparam int LEVEL_W    = 16;
   localparam int EB_PTR_W   = 3;
   localparam int STATUS_W   = 5;
-  localparam int SUM_W      = 12;
+
+  // |y| <= 128 + 2 * TAPS * 96 stays below 1024 for TAPS <= 4
+  localparam int SUM_W      = 11;
 
 endpackage
