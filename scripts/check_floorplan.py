@@ -97,6 +97,20 @@ def read_def(path):
             special,
         )
 
+    design["regions"] = {}
+    section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
+    if section:
+        for found in re.finditer(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section.group(1)):
+            design["regions"][found.group(1)] = tuple(int(value) / units for value in found.groups()[1:])
+    design["groups"] = {}
+    section = re.search(r"^GROUPS \d+ ;(.*?)^END GROUPS", text, re.M | re.S)
+    if section:
+        for item in section.group(1).split(";"):
+            found = re.search(r"- (\S+)(.*?)\+ REGION (\S+)", item, re.S)
+            if found:
+                members = [unescape(name) for name in found.group(2).split()]
+                design["groups"][found.group(1)] = (found.group(3), members)
+
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
     if section:
         design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", section.group(1)))
@@ -252,6 +266,60 @@ def check_pins(design, pin_file, findings):
     findings.check(not high, f"{len(high)} signal pins off M3 and M5 {high[:5]}")
 
 
+def check_regions(design, findings):
+    """The port registers stand in their strips, over their own pins."""
+    pins = design["pins"]
+    components = design["components"]
+    core_y0 = min(row[1] for row in design["rows"])
+    core_y1 = max(row[1] for row in design["rows"]) + 0.270
+    names = list(components)
+    plan = {
+        "capture": ("north", bus(pins, "soft_in") + bus(pins, "dec_in"),
+                    [name for name in names if re.match(r"u_capture\.cap_q\[", name)]),
+        "detector": ("north", bus(pins, "det_out"),
+                     [name for name in names if re.match(r"u_fir\.det_q\[", name)]),
+        "aggressor": ("south", bus(pins, "xb_agg_in") + bus(pins, "xb_agg_valid_in"),
+                      [name for name in names if re.match(r"u_fir\.agg_q\[", name)]),
+        "decision": ("south", bus(pins, "xb_dec_out") + ["xb_valid_out"],
+                     [name for name in names
+                      if re.match(r"u_ebuf\.eb_q\[(\d+)\]", name)
+                      and int(re.match(r"u_ebuf\.eb_q\[(\d+)\]", name).group(1)) >= 384]
+                     + [name for name in names if name.startswith("u_ebuf.running")]),
+    }
+    for region, (edge, region_pins, flops) in plan.items():
+        box = design["regions"].get(region)
+        findings.check(box is not None, f"region {region} exists")
+        if box is None:
+            continue
+        x0, y0, x1, y1 = box
+        at_edge = abs((y1 - core_y1) if edge == "north" else (y0 - core_y0)) < 1e-3
+        xs = [pins[name][1][0] for name in region_pins]
+        over_pins = x0 <= min(xs) + 1e-3 and max(xs) <= x1 + 1e-3
+        findings.check(at_edge and over_pins,
+                       f"region {region} ({x0:.1f}, {y0:.1f}) to ({x1:.1f}, {y1:.1f}) um at the "
+                       f"{edge} edge over its {len(region_pins)} pins")
+        group = design["groups"].get(region, (None, []))
+        missing = sorted(set(flops) - set(group[1]))
+        findings.check(bool(flops) and not missing and group[0] == region,
+                       f"region {region} holds all {len(flops)} of its flops {missing[:3]}")
+        outside = []
+        for name in flops:
+            master, _, where = components[name]
+            if where is None:
+                outside.append(name)
+                continue
+            x, y = where
+            if not (x0 - 1e-3 <= x and y0 - 1e-3 <= y and y < y1):
+                outside.append(name)
+        findings.check(not outside, f"region {region}: {len(outside)} flops placed outside {outside[:3]}")
+
+    boxes = list(design["regions"].items())
+    for index, (name, (ax0, ay0, ax1, ay1)) in enumerate(boxes):
+        for other, (bx0, by0, bx1, by1) in boxes[index + 1:]:
+            overlap = min(ax1, bx1) - max(ax0, bx0) > 1e-3 and min(ay1, by1) - max(ay0, by0) > 1e-3
+            findings.check(not overlap, f"regions {name} and {other} do not overlap")
+
+
 def check_layers(design, flow_dir, findings):
     supply = [name for name, (layer, _, special) in design["pins"].items() if special]
     supply_layers = {design["pins"][name][0] for name in supply}
@@ -393,6 +461,7 @@ def main():
 
     check_outline(design, sizes, findings)
     check_pins(design, os.path.join(args.flow, "xtc_lane.south.pins"), findings)
+    check_regions(design, findings)
     check_layers(design, args.flow, findings)
     check_scan(design, directions, findings)
 

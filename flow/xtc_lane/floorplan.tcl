@@ -107,6 +107,7 @@ set_routing_layers -signal M2-M5
 # ============================================================================
 source flow/xtc_lane/scan_swap.tcl
 global_connect
+source flow/xtc_lane/regions.tcl
 
 # The constraints name registers, so they are read once the swap is done
 read_sdc constraints/xtc_lane.func.sdc

@@ -6,7 +6,7 @@
 # sits on a track of its layer.
 
 set pin_layers {M3 M5}
-set pin_edge_margin 0.5
+set pin_edge_margin 0.6
 
 # Ports of a pattern, buses lowest bit first
 proc port_names {pattern} {

@@ -28,7 +28,7 @@ export LANE_BUILD
 
 LANE_SESSION   := $(LANE_KIT) flow/common/session.tcl $(PNR_HOOKS)
 LANE_FLOORPLAN := flow/xtc_lane/floorplan.tcl flow/xtc_lane/pins.tcl flow/xtc_lane/xtc_lane.south.pins \
-                  flow/xtc_lane/pdn.tcl flow/xtc_lane/scan_swap.tcl
+                  flow/xtc_lane/pdn.tcl flow/xtc_lane/scan_swap.tcl flow/xtc_lane/regions.tcl
 
 $(LANE_BUILD)/floorplan.stamp: $(LANE_SESSION) $(LANE_FLOORPLAN) $(LANE_SDC_FUNC) FORCE
 	@$(STAMP)
