@@ -95,4 +95,30 @@ report_cell_usage                > [file join $reports synth_cells.txt]
 report_estimate -path_count 4    > [file join $reports synth_estimate.txt]
 report_checks -path_count 20     > [file join $reports synth_paths.txt]
 write_register_record [file join $reports synth_registers.tsv]
+
+# Cells by kind, for the plan's count of logic without buffers and ties
+set counts [dict create cells 0 buffers 0 ties 0 flops 0 clock_gates 0]
+set area 0.0
+foreach cell [get_cells *] {
+    set kind [get_property $cell ref_name]
+    set area [expr {$area + [get_property $cell area]}]
+    dict incr counts cells
+    if {[get_property $cell is_buffer]} {
+        dict incr counts buffers
+    } elseif {[string match TIE* $kind]} {
+        dict incr counts ties
+    } elseif {[regexp {^(DFF|SDF)} $kind]} {
+        dict incr counts flops
+    } elseif {[string match ICG* $kind]} {
+        dict incr counts clock_gates
+    }
+}
+set summary [open [file join $reports synth_summary.txt] w]
+dict for {kind count} $counts {
+    puts $summary [format "%-12s %d" $kind $count]
+}
+puts $summary [format "%-12s %d" logic [expr {[dict get $counts cells] - [dict get $counts buffers] - [dict get $counts ties]}]]
+puts $summary [format "%-12s %.1f" area_um2 $area]
+puts $summary [format "%-12s %.1f" slack_ps [worst_slack -max]]
+close $summary
 write_netlist $output
