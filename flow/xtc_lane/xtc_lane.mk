@@ -6,8 +6,14 @@ LANE_SDC_FUNC  := constraints/xtc_lane.func.sdc
 LANE_SDC_SHIFT := constraints/xtc_lane.shift.sdc
 LANE_SDC       := constraints/xtc_lane.common.sdc $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT)
 LANE_KIT       := flow/common/kit.tcl
+LANE_THREADS   := 4
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-eqcheck lane-checks lane-floorplan-check lane-ci
+
+# Every lane stage runs on four threads, whatever the caller asks, so that
+# its results repeat exactly.
+$(LANE_BUILD)/%: override THREADS := $(LANE_THREADS)
+lane-%: override THREADS := $(LANE_THREADS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
