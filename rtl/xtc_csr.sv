@@ -40,9 +40,7 @@ module xtc_csr
   output logic [LANES-1:0][SLOTS-1:0][2:0]        select_source,
   output logic [LANES-1:0][SLOTS-1:0]             select_enable,
   output logic [LANES-1:0][SLOTS-1:0]             select_change,
-  output logic                                    coef_write,
-  output logic [2:0]                              coef_write_lane,
-  output logic                                    coef_write_slot,
+  output logic [LANES-1:0][SLOTS-1:0]             coef_write,
   output logic [TAPS-1:0]                         coef_write_mask,
   output logic [TAPS-1:0][COEF_W-1:0]             coef_write_data,
   input  logic [LANES-1:0][SLOTS-1:0][TAPS-1:0][COEF_W-1:0] coef,
@@ -250,7 +248,7 @@ module xtc_csr
   logic        request_seen_q;
   logic        access_q;
   logic        access_write;
-  logic        access_error;
+  logic        access_error_q;
   logic [31:0] read_value;
 
   always_ff @(posedge core_clk) begin
@@ -264,8 +262,8 @@ module xtc_csr
       access_q <= request_toggle_q != request_seen_q;
       if (access_q) begin
         acknowledge_toggle_q  <= request_seen_q;
-        core_response_error_q <= access_error;
-        core_read_data_q      <= access_error ? '0 : read_value;
+        core_response_error_q <= access_error_q;
+        core_read_data_q      <= access_error_q ? '0 : read_value;
       end
     end
   end
@@ -282,8 +280,12 @@ module xtc_csr
   localparam logic [9:0] WORD_RUNNING = 10'h006;
 
   logic [9:0] word;
-  logic [2:0] lane_index_q;
-  logic       slot_index_q;
+  logic       mapped;
+  logic       coef_address;
+  logic       coef_slot_active;
+  logic [2:0]       lane_index_q;
+  logic [LANES-1:0] lane_onehot_q;
+  logic             slot_index_q;
   logic       is_id_q;
   logic       is_ctrl_q;
   logic       is_status_q;
@@ -294,37 +296,34 @@ module xtc_csr
   logic       is_ebstat_q;
   logic       is_sel_q;
   logic       is_coef_q;
-  logic       coef_slot_active;
 
-  assign word         = request_write_q ? write_address_q : read_address_q;
-  assign access_write = access_q && request_write_q;
+  assign word             = request_write_q ? write_address_q : read_address_q;
+  assign mapped           = word <= WORD_RUNNING || word[9:3] == 7'h01 || word[9:3] == 7'h02 || word[9:4] == 6'h02;
+  assign coef_address     = word[9:4] == 6'h02;
+  assign coef_slot_active = select_enable[word[3:1]][word[0]] && select_source[word[3:1]][word[0]] != word[3:1];
+  assign access_write     = access_q && request_write_q;
 
-  // The held address is decoded one cycle before the access, so the read
-  // multiplexer and the write enables start from registers
+  // The held address is decoded and checked one cycle before the access, so
+  // the read multiplexer, the write enables and the response start from
+  // registers. FREEZE and the selects that the check reads change only by an
+  // access, and one access runs at a time.
   always_ff @(posedge core_clk) begin
-    is_id_q      <= word == WORD_ID;
-    is_ctrl_q    <= word == WORD_CTRL;
-    is_status_q  <= word == WORD_STATUS;
-    is_levels_q  <= word == WORD_LEVELS;
-    is_trim_q    <= word == WORD_TRIM;
-    is_slip_q    <= word == WORD_SLIP;
-    is_running_q <= word == WORD_RUNNING;
-    is_ebstat_q  <= word[9:3] == 7'h01;
-    is_sel_q     <= word[9:3] == 7'h02;
-    is_coef_q    <= word[9:4] == 6'h02;
-    lane_index_q <= (word[9:4] == 6'h02) ? word[3:1] : word[2:0];
-    slot_index_q <= word[0];
-  end
-
-  assign coef_slot_active = select_enable[lane_index_q][slot_index_q] && select_source[lane_index_q][slot_index_q] != lane_index_q;
-
-  always_comb begin
-    access_error = 1'b0;
-    if (!(is_id_q || is_ctrl_q || is_status_q || is_levels_q || is_trim_q || is_slip_q || is_running_q || is_ebstat_q || is_sel_q || is_coef_q)) begin
-      access_error = 1'b1;
-    end else if (request_write_q && is_coef_q && !(freeze && coef_slot_active)) begin
-      access_error = 1'b1;
+    is_id_q        <= word == WORD_ID;
+    is_ctrl_q      <= word == WORD_CTRL;
+    is_status_q    <= word == WORD_STATUS;
+    is_levels_q    <= word == WORD_LEVELS;
+    is_trim_q      <= word == WORD_TRIM;
+    is_slip_q      <= word == WORD_SLIP;
+    is_running_q   <= word == WORD_RUNNING;
+    is_ebstat_q    <= word[9:3] == 7'h01;
+    is_sel_q       <= word[9:3] == 7'h02;
+    is_coef_q      <= coef_address;
+    lane_index_q   <= coef_address ? word[3:1] : word[2:0];
+    slot_index_q   <= word[0];
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_onehot_q[lane] <= (coef_address ? word[3:1] : word[2:0]) == 3'(lane);
     end
+    access_error_q <= !mapped || (request_write_q && coef_address && !(freeze && coef_slot_active));
   end
 
   // ==========================================================================
@@ -391,7 +390,7 @@ module xtc_csr
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        select_change[lane][slot] = access_write && is_sel_q && lane_index_q == 3'(lane) && write_strobe_q[slot] && select_differs_q[slot];
+        select_change[lane][slot] = access_write && is_sel_q && lane_onehot_q[lane] && write_strobe_q[slot] && select_differs_q[slot];
       end
     end
   end
@@ -412,9 +411,11 @@ module xtc_csr
 
   // Coefficient writes go to the store in the LMS
   always_comb begin
-    coef_write      = access_write && is_coef_q && !access_error;
-    coef_write_lane = lane_index_q;
-    coef_write_slot = slot_index_q;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        coef_write[lane][slot] = access_write && is_coef_q && !access_error_q && lane_onehot_q[lane] && slot_index_q == 1'(slot);
+      end
+    end
     for (int tap = 0; tap < TAPS; tap++) begin
       coef_write_mask[tap] = write_strobe_q[tap];
       coef_write_data[tap] = write_data_q[8 * tap +: COEF_W];

@@ -12,9 +12,7 @@ module xtc_lms
   input  logic [LANES-1:0][SLOTS-1:0][2:0]               select_source,
   input  logic [LANES-1:0][SLOTS-1:0]                    select_enable,
   input  logic [LANES-1:0][SLOTS-1:0]                    select_change,
-  input  logic                                           coef_write,
-  input  logic [2:0]                                     coef_write_lane,
-  input  logic                                           coef_write_slot,
+  input  logic [LANES-1:0][SLOTS-1:0]                    coef_write,
   input  logic [TAPS-1:0]                                coef_write_mask,
   input  logic [TAPS-1:0][COEF_W-1:0]                    coef_write_data,
   output logic                                           busy,
@@ -33,7 +31,8 @@ module xtc_lms
   localparam int LAST_ADDRESS = SNAP_DEPTH - 1;
   localparam int TERMS        = SAMPLES / 2;
   localparam int HISTORY      = (TAPS > 2) ? TAPS - 2 : 1;
-  localparam int COUNT_W      = 5;
+  localparam int HALF         = TERMS / 2;
+  localparam int HALF_W       = 4;
   localparam int TOTAL_W      = 12;
   localparam int COEF_MAX     = (1 << (COEF_W - 1)) - 1;
   localparam int COEF_MIN     = -(1 << (COEF_W - 1));
@@ -258,15 +257,15 @@ module xtc_lms
   // ==========================================================================
   // Each taken term is +1 for a sign agreement and -1 otherwise. A term is
   // taken when the victim word and the aggressor word of its decision are
-  // valid, and the term before sample 0 is left out at address 0. Here only
-  // the agreements of the terms within the word are counted. The one term
-  // that a tap after the cursor takes from the previous word (TAPS is 4 at
-  // most) is compared in the next stage.
-  function automatic logic [COUNT_W-1:0] count_ones(input logic [TERMS-1:0] bits);
-    logic [COUNT_W-1:0] total;
+  // valid, and the term before sample 0 is left out at address 0. Here the
+  // terms within the word are counted in two halves of 12, which keeps the
+  // counting tree short. The one term that a tap after the cursor takes from
+  // the previous word (TAPS is 4 at most) is compared in the next stage.
+  function automatic logic [HALF_W-1:0] count_ones(input logic [HALF-1:0] bits);
+    logic [HALF_W-1:0] total;
     total = '0;
-    for (int term = 0; term < TERMS; term++) begin
-      total = total + COUNT_W'(bits[term]);
+    for (int term = 0; term < HALF; term++) begin
+      total = total + HALF_W'(bits[term]);
     end
     return total;
   endfunction
@@ -275,7 +274,13 @@ module xtc_lms
     return tap > 1;
   endfunction
 
-  logic [SLOTS-1:0][TAPS-1:0][TERMS-1:0]     main_agree;
+  // Terms of a half that lie within the word; the edge term is term 0
+  function automatic int main_terms(input int tap, input int half);
+    return HALF - ((half == 0 && has_edge_term(tap)) ? 1 : 0);
+  endfunction
+
+  logic [SLOTS-1:0][TAPS-1:0][TERMS-1:0]            main_agree;
+  logic [SLOTS-1:0][TAPS-1:0][1:0][HALF_W-1:0]      half_agree;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -287,17 +292,21 @@ module xtc_lms
             main_agree[slot][tap][term] = 1'b0;
           end
         end
+        for (int half = 0; half < 2; half++) begin
+          half_agree[slot][tap][half] = count_ones(main_agree[slot][tap][HALF * half +: HALF]);
+        end
       end
     end
   end
 
-  logic                                      stage_count_valid_q;
-  logic                                      stage_count_last_q;
-  logic [SLOTS-1:0][TAPS-1:0][COUNT_W-1:0]   main_count_q;
-  logic [SLOTS-1:0]                          main_taken_q;
-  logic [SLOTS-1:0]                          edge_taken_q;
-  logic                                      edge_err_q;
-  logic [SLOTS-1:0][HISTORY-1:0]             edge_sign_q;
+  logic                                             stage_count_valid_q;
+  logic                                             stage_count_last_q;
+  logic [SLOTS-1:0][TAPS-1:0][1:0][HALF_W-1:0]      agree_half_q;
+  logic [SLOTS-1:0][TAPS-1:0][1:0][HALF_W-1:0]      disagree_half_q;
+  logic [SLOTS-1:0]                                 main_taken_q;
+  logic [SLOTS-1:0]                                 edge_taken_q;
+  logic                                             edge_err_q;
+  logic [SLOTS-1:0][HISTORY-1:0]                    edge_sign_q;
 
   always_ff @(posedge core_clk) begin
     if (core_rst || freeze) begin
@@ -308,14 +317,17 @@ module xtc_lms
   end
 
   always_ff @(posedge core_clk) begin
-    stage_count_last_q  <= stage_select_last_q;
-    edge_err_q          <= err_q[0];
-    edge_sign_q         <= previous_sign_q;
+    stage_count_last_q <= stage_select_last_q;
+    edge_err_q         <= err_q[0];
+    edge_sign_q        <= previous_sign_q;
     for (int slot = 0; slot < SLOTS; slot++) begin
       main_taken_q[slot] <= victim_valid_q && agg_valid_q[slot];
       edge_taken_q[slot] <= victim_valid_q && previous_valid_q[slot] && !stage_select_first_q;
       for (int tap = 0; tap < TAPS; tap++) begin
-        main_count_q[slot][tap] <= count_ones(main_agree[slot][tap]);
+        for (int half = 0; half < 2; half++) begin
+          agree_half_q[slot][tap][half]    <= half_agree[slot][tap][half];
+          disagree_half_q[slot][tap][half] <= HALF_W'(main_terms(tap, half)) - half_agree[slot][tap][half];
+        end
       end
     end
   end
@@ -330,7 +342,8 @@ module xtc_lms
   // the pass comes after the decision stage has read them.
   logic [SLOTS-1:0][TAPS-1:0]               edge_agree;
   logic [SLOTS-1:0][TAPS-1:0]               edge_disagree;
-  logic [SLOTS-1:0][TAPS-1:0][COUNT_W-1:0]  main_disagree;
+  logic [SLOTS-1:0][TAPS-1:0][HALF_W:0]     address_agree;
+  logic [SLOTS-1:0][TAPS-1:0][HALF_W:0]     address_disagree;
   logic [SLOTS-1:0][TAPS-1:0][TOTAL_W-1:0]  agree_total_q;
   logic [SLOTS-1:0][TAPS-1:0][TOTAL_W-1:0]  disagree_total_q;
   logic                                     stage_accumulate_last_q;
@@ -345,7 +358,13 @@ module xtc_lms
           edge_agree[slot][tap]    = 1'b0;
           edge_disagree[slot][tap] = 1'b0;
         end
-        main_disagree[slot][tap] = COUNT_W'(TERMS - int'(has_edge_term(tap))) - main_count_q[slot][tap];
+        if (main_taken_q[slot]) begin
+          address_agree[slot][tap]    = {1'b0, agree_half_q[slot][tap][0]} + {1'b0, agree_half_q[slot][tap][1]};
+          address_disagree[slot][tap] = {1'b0, disagree_half_q[slot][tap][0]} + {1'b0, disagree_half_q[slot][tap][1]};
+        end else begin
+          address_agree[slot][tap]    = '0;
+          address_disagree[slot][tap] = '0;
+        end
       end
     end
   end
@@ -365,8 +384,8 @@ module xtc_lms
           agree_total_q[slot][tap]    <= '0;
           disagree_total_q[slot][tap] <= '0;
         end else begin
-          agree_total_q[slot][tap]    <= agree_total_q[slot][tap] + TOTAL_W'(main_taken_q[slot] ? main_count_q[slot][tap] : '0) + TOTAL_W'(edge_agree[slot][tap]);
-          disagree_total_q[slot][tap] <= disagree_total_q[slot][tap] + TOTAL_W'(main_taken_q[slot] ? main_disagree[slot][tap] : '0) + TOTAL_W'(edge_disagree[slot][tap]);
+          agree_total_q[slot][tap]    <= agree_total_q[slot][tap] + TOTAL_W'(address_agree[slot][tap]) + TOTAL_W'(edge_agree[slot][tap]);
+          disagree_total_q[slot][tap] <= disagree_total_q[slot][tap] + TOTAL_W'(address_disagree[slot][tap]) + TOTAL_W'(edge_disagree[slot][tap]);
         end
       end
     end
@@ -423,7 +442,7 @@ module xtc_lms
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      write_back[slot] = pass_end && !freeze && victim_active_q[slot] && !discard_q[slot] && !select_change[victim_q][slot];
+      write_back[slot] = pass_end && !freeze && victim_active_q[slot] && !discard_q[slot];
     end
   end
 
@@ -450,7 +469,7 @@ module xtc_lms
             coef[lane][slot][tap] <= '0;
           end else if (write_back[slot] && victim_q == 3'(lane)) begin
             coef[lane][slot][tap] <= step(coef[lane][slot][tap], step_up_q[slot][tap], step_down_q[slot][tap]);
-          end else if (coef_write && coef_write_lane == 3'(lane) && coef_write_slot == 1'(slot) && coef_write_mask[tap]) begin
+          end else if (coef_write[lane][slot] && coef_write_mask[tap]) begin
             coef[lane][slot][tap] <= coef_write_data[tap];
           end
         end

@@ -357,9 +357,7 @@ module xtc_top
   logic [LANES-1:0][1:0][63:0]        sram_data;
   logic                               freeze;
   logic [LANES-1:0][SLOTS-1:0]        select_change;
-  logic                               coef_write;
-  logic [2:0]                         coef_write_lane;
-  logic                               coef_write_slot;
+  logic [LANES-1:0][SLOTS-1:0]        coef_write;
   logic [TAPS-1:0]                    coef_write_mask;
   logic [TAPS-1:0][COEF_W-1:0]        coef_write_data;
   logic                               busy;
@@ -384,8 +382,6 @@ module xtc_top
     .select_enable   (select_enable),
     .select_change   (select_change),
     .coef_write      (coef_write),
-    .coef_write_lane (coef_write_lane),
-    .coef_write_slot (coef_write_slot),
     .coef_write_mask (coef_write_mask),
     .coef_write_data (coef_write_data),
     .busy            (busy),
@@ -431,8 +427,6 @@ module xtc_top
     .select_enable    (select_enable),
     .select_change    (select_change),
     .coef_write       (coef_write),
-    .coef_write_lane  (coef_write_lane),
-    .coef_write_slot  (coef_write_slot),
     .coef_write_mask  (coef_write_mask),
     .coef_write_data  (coef_write_data),
     .coef             (coef),
