@@ -90,13 +90,16 @@ module xtc_lane
   // ==========================================================================
   // FIR and error slicer
   // ==========================================================================
-  logic [LEVEL_W-1:0]    level_q;
-  logic [SOFT_BUS_W-1:0] det_q;
-  logic [2*ERR_W-1:0]    det_dec;
-  logic                  det_valid;
+  logic [MAGNITUDE_W-1:0] inner_q;
+  logic [MAGNITUDE_W-1:0] outer_q;
+  logic [SOFT_BUS_W-1:0]  det_q;
+  logic [2*ERR_W-1:0]     det_dec;
+  logic                   det_valid;
 
+  // bit 7 of each level field is not used
   always_ff @(posedge core_clk) begin
-    level_q <= level_in;
+    inner_q <= level_in[MAGNITUDE_W-1:0];
+    outer_q <= level_in[8 +: MAGNITUDE_W];
   end
 
   xtc_lane_fir u_fir (
@@ -119,7 +122,8 @@ module xtc_lane
     .det       (det_q),
     .det_dec   (det_dec),
     .det_valid (det_valid),
-    .level     (level_q),
+    .inner     (inner_q),
+    .outer     (outer_q),
     .err_q     (err_out)
   );
 

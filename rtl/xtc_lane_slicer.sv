@@ -4,34 +4,28 @@
 module xtc_lane_slicer
   import xtc_pkg::*;
 (
-  input  logic                  core_clk,
-  input  logic                  core_rst,
-  input  logic [SOFT_BUS_W-1:0] det,
-  input  logic [2*ERR_W-1:0]    det_dec,
-  input  logic                  det_valid,
-  input  logic [LEVEL_W-1:0]    level,
-  output logic [ERR_W-1:0]      err_q
+  input  logic                   core_clk,
+  input  logic                   core_rst,
+  input  logic [SOFT_BUS_W-1:0]  det,
+  input  logic [2*ERR_W-1:0]     det_dec,
+  input  logic                   det_valid,
+  input  logic [MAGNITUDE_W-1:0] inner,
+  input  logic [MAGNITUDE_W-1:0] outer,
+  output logic [ERR_W-1:0]       err_q
 );
 
-  localparam int MAGNITUDE_W = 7;
-  localparam int COMPARE_W   = SOFT_W + 1;
+  localparam int COMPARE_W = SOFT_W + 1;
 
-  logic [MAGNITUDE_W-1:0] inner;
-  logic [MAGNITUDE_W-1:0] outer;
-  logic [ERR_W-1:0]       below;
-
-  // bit 7 of each level field is ignored
-  assign inner = level[MAGNITUDE_W-1:0];
-  assign outer = level[8 +: MAGNITUDE_W];
+  logic [ERR_W-1:0] below;
 
   // ==========================================================================
   // Compare with the nominal level
   // ==========================================================================
   for (genvar even = 0; even < ERR_W; even++) begin : g_error
-    logic [1:0]             code;
-    logic [MAGNITUDE_W-1:0] magnitude;
-    logic signed [COMPARE_W-1:0] nominal;
-    logic signed [COMPARE_W-1:0] sample;
+    logic        [1:0]             code;
+    logic        [MAGNITUDE_W-1:0] magnitude;
+    logic signed [COMPARE_W-1:0]   nominal;
+    logic signed [COMPARE_W-1:0]   sample;
 
     assign code      = det_dec[2*even +: 2];
     assign magnitude = code[0] ? outer : inner;

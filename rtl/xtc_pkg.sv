@@ -20,17 +20,18 @@ package xtc_pkg;
   // ==========================================================================
   // Derived widths
   // ==========================================================================
-  localparam int DEC_W      = 2 * SAMPLES;
-  localparam int SOFT_BUS_W = SOFT_W * SAMPLES;
-  localparam int WORD_W     = SOFT_BUS_W + DEC_W;
-  localparam int AGG_W      = SLOTS * DEC_W;
-  localparam int COEF_BUS_W = SLOTS * TAPS * COEF_W;
-  localparam int ERR_W      = SAMPLES / 2;
-  localparam int LEVEL_W    = 16;
-  localparam int EB_PTR_W   = 3;
-  localparam int STATUS_W   = 5;
+  localparam int DEC_W       = 2 * SAMPLES;
+  localparam int SOFT_BUS_W  = SOFT_W * SAMPLES;
+  localparam int WORD_W      = SOFT_BUS_W + DEC_W;
+  localparam int AGG_W       = SLOTS * DEC_W;
+  localparam int COEF_BUS_W  = SLOTS * TAPS * COEF_W;
+  localparam int ERR_W       = SAMPLES / 2;
+  localparam int LEVEL_W     = 16;
+  localparam int MAGNITUDE_W = 7;
+  localparam int EB_PTR_W    = 3;
+  localparam int STATUS_W    = 5;
 
   // |y| <= 128 + 2 * TAPS * 96 stays below 1024 for TAPS <= 4
-  localparam int SUM_W      = 11;
+  localparam int SUM_W       = 11;
 
 endpackage
