@@ -19,18 +19,25 @@ module xtc_lane_ebuf
   // ==========================================================================
   // Write pointer (lane_clk)
   // ==========================================================================
+  // The pointer is held in Gray code only, and entries are selected by their
+  // Gray value, so the synchronized register is the pointer itself.
+  logic [EB_PTR_W-1:0] wgray;
   logic [EB_PTR_W-1:0] wptr;
   logic [EB_PTR_W-1:0] wptr_next;
-  logic [EB_PTR_W-1:0] wgray;
+
+  always_comb begin
+    wptr[EB_PTR_W-1] = wgray[EB_PTR_W-1];
+    for (int bit_index = EB_PTR_W - 2; bit_index >= 0; bit_index--) begin
+      wptr[bit_index] = wptr[bit_index+1] ^ wgray[bit_index];
+    end
+  end
 
   assign wptr_next = wptr + EB_PTR_W'(1);
 
   always_ff @(posedge lane_clk) begin
     if (!write_rst_n) begin
-      wptr  <= '0;
       wgray <= '0;
     end else begin
-      wptr  <= wptr_next;
       wgray <= wptr_next ^ (wptr_next >> 1);
     end
   end
@@ -45,7 +52,7 @@ module xtc_lane_ebuf
     logic              entry_clk;
     logic [WORD_W-1:0] entry_q;
 
-    assign write_enable = write_rst_n && (wptr == EB_PTR_W'(index));
+    assign write_enable = write_rst_n && (wgray == EB_PTR_W'(index ^ (index >> 1)));
 
     xtc_clock_gate u_entry_gate (
       .clk     (lane_clk),
