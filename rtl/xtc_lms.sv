@@ -19,9 +19,9 @@ module xtc_lms
   output logic [15:0]                                    updates,
 
   // Snapshot memories
-  output logic                                           sram_write,
+  output logic [1:0]                                     sram_write,
   output logic [LANES-1:0][1:0]                          sram_enable,
-  output logic [6:0]                                     sram_address,
+  output logic [1:0][6:0]                                sram_address,
   input  logic [LANES-1:0][1:0][63:0]                    sram_data,
 
   // Coefficients to the lanes
@@ -29,6 +29,7 @@ module xtc_lms
 );
 
   localparam int LAST_ADDRESS = SNAP_DEPTH - 1;
+  localparam int WORD_LAG     = 3;
   localparam int TERMS        = SAMPLES / 2;
   localparam int HISTORY      = (TAPS > 2) ? TAPS - 2 : 1;
   localparam int HALF         = TERMS / 2;
@@ -41,10 +42,13 @@ module xtc_lms
   // Sequencer
   // ==========================================================================
   // One cycle is a 128-cycle snapshot of all lanes and then one pass per
-  // victim lane over the 128 addresses. A pass reads its victim's second
-  // word and both words of each active aggressor, and drains the pipeline
-  // before the write-back. FREEZE stops everything in the next cycle.
+  // victim lane over the 128 addresses. The snapshot writes word 1 of each
+  // pair WORD_LAG cycles after word 0, so the reads wait that long. A pass
+  // reads its victim's word 1 and both words of each active aggressor, and
+  // drains the pipeline before the write-back. FREEZE stops everything in
+  // the next cycle.
   logic       snapping_q;
+  logic       settling_q;
   logic       reading_q;
   logic       draining_q;
   logic [6:0] address_q;
@@ -54,14 +58,15 @@ module xtc_lms
   logic       pass_end;
   logic       stage_decide_last_q;
 
-  assign busy       = snapping_q || reading_q || draining_q;
-  assign pass_end   = draining_q && stage_decide_last_q;
-  assign pass_start = (snapping_q && address_q == 7'(LAST_ADDRESS)) || (pass_end && victim_q != 3'(LANES - 1));
-  assign victim_next = snapping_q ? 3'd0 : victim_q + 3'd1;
+  assign busy        = snapping_q || settling_q || reading_q || draining_q;
+  assign pass_end    = draining_q && stage_decide_last_q;
+  assign pass_start  = (settling_q && address_q == 7'(WORD_LAG - 1)) || (pass_end && victim_q != 3'(LANES - 1));
+  assign victim_next = settling_q ? 3'd0 : victim_q + 3'd1;
 
   always_ff @(posedge core_clk) begin
     if (core_rst || freeze) begin
       snapping_q <= 1'b0;
+      settling_q <= 1'b0;
       reading_q  <= 1'b0;
       draining_q <= 1'b0;
       address_q  <= '0;
@@ -73,7 +78,14 @@ module xtc_lms
       address_q <= address_q + 7'd1;
       if (address_q == 7'(LAST_ADDRESS)) begin
         snapping_q <= 1'b0;
+        settling_q <= 1'b1;
+      end
+    end else if (settling_q) begin
+      address_q <= address_q + 7'd1;
+      if (address_q == 7'(WORD_LAG - 1)) begin
+        settling_q <= 1'b0;
         reading_q  <= 1'b1;
+        address_q  <= '0;
         victim_q   <= victim_next;
       end
     end else if (reading_q) begin
@@ -135,25 +147,41 @@ module xtc_lms
     end
   end
 
+  // Word 1 of every pair is written WORD_LAG cycles after word 0 of the same
+  // symbol cycle, because its error signs leave the lane that much later
+  logic [WORD_LAG-2:0]       write_lag_q;
+  logic [WORD_LAG-2:0][6:0]  address_lag_q;
+
   always_ff @(posedge core_clk) begin
     if (core_rst || freeze) begin
-      sram_write          <= 1'b0;
+      sram_write          <= '0;
       sram_enable         <= '0;
+      write_lag_q         <= '0;
       stage_issue_valid_q <= 1'b0;
     end else begin
-      sram_write          <= snapping_q;
+      sram_write[0]       <= snapping_q;
+      sram_write[1]       <= write_lag_q[WORD_LAG-2];
+      write_lag_q[0]      <= sram_write[0];
       stage_issue_valid_q <= reading_q;
+      for (int stage = 1; stage < WORD_LAG - 1; stage++) begin
+        write_lag_q[stage] <= write_lag_q[stage-1];
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         sram_enable[lane][0] <= snapping_q || (reading_q && source_needed[lane]);
-        sram_enable[lane][1] <= snapping_q || (reading_q && (source_needed[lane] || victim_q == 3'(lane)));
+        sram_enable[lane][1] <= write_lag_q[WORD_LAG-2] || (reading_q && (source_needed[lane] || victim_q == 3'(lane)));
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    sram_address        <= address_q;
+    sram_address[0]     <= address_q;
+    sram_address[1]     <= write_lag_q[WORD_LAG-2] ? address_lag_q[WORD_LAG-2] : address_q;
+    address_lag_q[0]    <= sram_address[0];
     stage_issue_first_q <= address_q == 7'd0;
     stage_issue_last_q  <= address_q == 7'(LAST_ADDRESS);
+    for (int stage = 1; stage < WORD_LAG - 1; stage++) begin
+      address_lag_q[stage] <= address_lag_q[stage-1];
+    end
   end
 
   // ==========================================================================

@@ -351,9 +351,9 @@ module xtc_top
   // ==========================================================================
   // Snapshot and LMS
   // ==========================================================================
-  logic                               sram_write;
+  logic [1:0]                         sram_write;
   logic [LANES-1:0][1:0]              sram_enable;
-  logic [6:0]                         sram_address;
+  logic [1:0][6:0]                    sram_address;
   logic [LANES-1:0][1:0][63:0]        sram_data;
   logic                               freeze;
   logic [LANES-1:0][SLOTS-1:0]        select_change;
