@@ -12,12 +12,21 @@ if {[info exists ::env(THREADS)]} {
 # ----------------------------------------------------------------------------
 # Hooks
 # ----------------------------------------------------------------------------
-# A stage calls flow_hook at fixed points. FLOW_HOOKS names a file of the
-# build's own settings for the layout tool in use, which defines hook_POINT.
+# FLOW_HOOKS names a file of settings for the layout tool in use. A stage
+# calls flow_hook POINT at fixed points, which runs hook_POINT if the file
+# defines it, and adds [hook_options STEP] to some commands, the options that
+# the file's options_STEP returns.
 proc flow_hook {point} {
     if {[info commands ::hook_$point] ne ""} {
         ::hook_$point
     }
+}
+
+proc hook_options {step} {
+    if {[info commands ::options_$step] ne ""} {
+        return [::options_$step]
+    }
+    return {}
 }
 
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {

@@ -36,17 +36,18 @@ foreach port {scan_en scan_mode} {
 # Global placement
 # ============================================================================
 set place_density 0.62
-global_placement -timing_driven -virtual_cts -skip_initial_place \
-    -density $place_density -random_seed 1
+global_placement -timing_driven -skip_initial_place -density $place_density \
+    {*}[hook_options timed_placement]
 
 # ============================================================================
 # Repair
 # ============================================================================
-# scan_en reaches every flop and gets its tree here. The resets and the trim
-# input reach every read and detector register within half a cycle of their
-# ports, which only timed buffering meets.
+# scan_en reaches every flop and gets its tree here, although case analysis
+# holds it. The resets and the trim input reach every read and detector
+# register within half a cycle of their ports, which only timed buffering
+# meets.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[hook_options repair_design]
 repair_timing -setup
 
 # ============================================================================

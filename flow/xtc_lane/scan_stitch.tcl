@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 # Only the flops' places matter here: they order the chains. The timed
 # placement that follows starts from these places.
 set place_density 0.62
-global_placement -density $place_density -random_seed 1
+global_placement -density $place_density {*}[hook_options first_placement]
 
 # ============================================================================
 # Chains
