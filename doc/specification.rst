@@ -560,8 +560,8 @@ lane's cells in SLVT (estimates).
 9.5 IR Drop
 -----------
 
-The static IR drop limit of 3% per rail is shared between the levels, since their drops add: 1.0%
-inside the lane and 2.0% at the top. The top carries the current of all eight lanes and the 16 SRAMs
+The static IR drop limit of 3% per rail is divided between the levels, since their drops add, with
+1.0% inside the lane and 2.0% at the top. The top carries the current of all eight lanes and the 16 SRAMs
 (2 mW each, an estimate) across the whole outline on M8 and M9, while each lane spreads only its own
 current from M5 pins over a 86 um span. The top therefore takes two thirds of the limit.
 
