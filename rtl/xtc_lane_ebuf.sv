@@ -16,6 +16,15 @@ module xtc_lane_ebuf
   output logic [STATUS_W-1:0] status
 );
 
+  function automatic logic [EB_PTR_W-1:0] gray_to_binary(input logic [EB_PTR_W-1:0] gray);
+    logic [EB_PTR_W-1:0] binary;
+    binary[EB_PTR_W-1] = gray[EB_PTR_W-1];
+    for (int bit_index = EB_PTR_W - 2; bit_index >= 0; bit_index--) begin
+      binary[bit_index] = binary[bit_index+1] ^ gray[bit_index];
+    end
+    return binary;
+  endfunction
+
   // ==========================================================================
   // Write pointer (lane_clk)
   // ==========================================================================
@@ -25,13 +34,7 @@ module xtc_lane_ebuf
   logic [EB_PTR_W-1:0] wptr;
   logic [EB_PTR_W-1:0] wptr_next;
 
-  always_comb begin
-    wptr[EB_PTR_W-1] = wgray[EB_PTR_W-1];
-    for (int bit_index = EB_PTR_W - 2; bit_index >= 0; bit_index--) begin
-      wptr[bit_index] = wptr[bit_index+1] ^ wgray[bit_index];
-    end
-  end
-
+  assign wptr      = gray_to_binary(wgray);
   assign wptr_next = wptr + EB_PTR_W'(1);
 
   always_ff @(posedge lane_clk) begin
@@ -82,12 +85,7 @@ module xtc_lane_ebuf
     .q   (wgray_s)
   );
 
-  always_comb begin
-    wptr_s[EB_PTR_W-1] = wgray_s[EB_PTR_W-1];
-    for (int bit_index = EB_PTR_W - 2; bit_index >= 0; bit_index--) begin
-      wptr_s[bit_index] = wptr_s[bit_index+1] ^ wgray_s[bit_index];
-    end
-  end
+  assign wptr_s = gray_to_binary(wgray_s);
 
   // ==========================================================================
   // Read control (core_clk)

@@ -18,7 +18,7 @@ module xtc_lane_fir
 );
 
   localparam int COEFS     = SLOTS * TAPS;
-  localparam int PRODUCT_W = 8;
+  localparam int PRODUCT_W = COEF_W + 2;
   localparam int HISTORY   = TAPS - 2;
   localparam int WINDOW    = SAMPLES + HISTORY;
   localparam int OPERANDS  = COEFS + 1;
@@ -26,6 +26,7 @@ module xtc_lane_fir
   // ==========================================================================
   // Helpers
   // ==========================================================================
+  // operands left after a number of 3:2 levels
   function automatic int pool_size(input int level);
     int size;
     size = OPERANDS;
@@ -35,6 +36,7 @@ module xtc_lane_fir
     return size;
   endfunction
 
+  // 3:2 levels down to two words
   function automatic int level_count();
     int levels;
     levels = 0;
@@ -203,7 +205,7 @@ module xtc_lane_fir
       end
     end
 
-    // own sample enters last, being the earliest operand
+    // own sample
     assign pool[0][OPERANDS-1] = {{(SUM_W - SOFT_W){soft_d[SOFT_W*sample+SOFT_W-1]}}, soft_d[SOFT_W*sample +: SOFT_W]};
 
     // 3:2 compressor levels
@@ -235,12 +237,13 @@ module xtc_lane_fir
   logic [2*ERR_W-1:0]            dec_e2;
   logic                          valid_e2;
 
+  // bit 0 of a carry word is always 0 and is not held
   always_ff @(posedge core_clk) begin
-    partial_sum_q   <= stage_sum;
     for (int sample = 0; sample < SAMPLES; sample++) begin
+      partial_sum_q[sample]   <= stage_sum[sample];
       partial_carry_q[sample] <= stage_carry[sample][SUM_W-1:1];
     end
-    dec_e2          <= dec_d;
+    dec_e2 <= dec_d;
   end
 
   always_ff @(posedge core_clk) begin
