@@ -56,7 +56,7 @@ proc report_stage {stage} {
     puts $file [format "setup WNS %.1f ps, TNS %.1f ps, worst hold %.1f ps" \
         [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
 
-    report_paths $file "worst paths" -group_path_count 10
+    report_paths $file "worst paths" -group_path_count 10 -sort_by_slack
     report_paths $file "products and carry-save stage (E+2)" -to [get_cells {u_fir.partial_*}] -group_path_count 3
     report_paths $file "final adder and saturation (E+3)" -to [get_cells {u_fir.det_q*}] -group_path_count 3
     report_paths $file "entry data into the read register" \
