@@ -10,7 +10,6 @@ read_verilog [file join $build synth.v]
 link_design xtc_lane
 read_wire_values
 
-set db    [ord::get_db]
 set block [ord::get_db_block]
 
 proc area_of {master_name} {
@@ -46,7 +45,7 @@ foreach inst [$block getInsts] {
         set scan_growth [expr {$scan_growth + [area_of [dict get $kit_scan_twin $name]] - $area}]
     }
 }
-set port_count  [llength [concat [all_inputs -no_clocks] [all_outputs]]]
+set port_count  [llength [concat [all_inputs] [all_outputs]]]
 set port_area   [expr {$port_count * [area_of $kit_port_buffer]}]
 set repair_area [expr {$repair_allowance * $netlist_area}]
 set placed_area [expr {$netlist_area + $scan_growth + $port_area + $repair_area}]
