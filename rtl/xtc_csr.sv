@@ -101,18 +101,19 @@ module xtc_csr
   logic write_in_flight;
   logic read_in_flight;
 
-  // core_ready_q follows the core reset pipeline, so no transfer is taken
-  // while any stage of it is asserted
+  // Views of the core side
   always_ff @(posedge axi_clk) begin
     core_ready_q       <= !core_rst_pending;
     acknowledge_view_q <= acknowledge_toggle_q;
   end
 
+  // Ready signals
   assign accept        = axi_rst_n && core_ready_q && axi_state_q == AXI_IDLE && acknowledge_view_q == request_toggle_q;
   assign s_axi_awready = accept && !aw_held_q && (w_held_q || !ar_held_q);
   assign s_axi_wready  = accept && !w_held_q && (aw_held_q || !ar_held_q);
   assign s_axi_arready = accept && !ar_held_q && !aw_held_q && !w_held_q;
 
+  // Handshakes
   assign aw_handshake = s_axi_awvalid && s_axi_awready;
   assign w_handshake  = s_axi_wvalid && s_axi_wready;
   assign ar_handshake = s_axi_arvalid && s_axi_arready;
@@ -123,6 +124,7 @@ module xtc_csr
   assign dispatch_read  = dispatch_ready && ar_held_q && !aw_held_q && !w_held_q;
   assign acknowledged   = axi_state_q == AXI_WAIT && acknowledge_toggle_q == request_toggle_q;
 
+  // Transfer tracking
   assign write_responding = (acknowledged && request_write_q) || (dispatch_write && write_abort_q);
   assign read_responding  = (acknowledged && !request_write_q) || (dispatch_read && read_abort_q);
   assign write_in_flight  = aw_held_q || w_held_q || (axi_state_q == AXI_WAIT && request_write_q);
@@ -192,6 +194,7 @@ module xtc_csr
     end
   end
 
+  // Held transfer
   always_ff @(posedge axi_clk) begin
     if (aw_handshake) begin
       write_address_q <= s_axi_awaddr[11:2];
@@ -230,7 +233,7 @@ module xtc_csr
     end
   end
 
-  // Responses drop at once with the AXI reset, like the ready signals
+  // Response channels
   assign s_axi_bvalid = axi_rst_n && axi_state_q == AXI_WRITE_RESPONSE;
   assign s_axi_bresp  = response_error_q ? RESP_SLVERR : RESP_OKAY;
   assign s_axi_rvalid = axi_rst_n && axi_state_q == AXI_READ_RESPONSE;

@@ -1,5 +1,5 @@
 // ============================================================================
-// xtc_snap.sv : snapshot alignment, write control and SRAM pairs
+// xtc_snap.sv : snapshot alignment, word assembly and SRAM pairs
 // ============================================================================
 module xtc_snap
   import xtc_pkg::*;
