@@ -177,8 +177,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
     $input connect [output_net [lindex $chain end]]
 
     set domain [expr {$index < $lane_chains ? "lane_clk" : "core_clk"}]
-    puts [format "scan_stitch: chain %d on %s, %d flops, %s to %s" $index $domain \
-        [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    puts [format "scan_stitch: chain %d on %s, %d flops, %s to %s" $index $domain [llength $chain] \
+        [string map {\\ {}} [[lindex $chain 0] getName]] [string map {\\ {}} [[lindex $chain end] getName]]]
 }
 
 # Tie cells left without a load go
