@@ -116,7 +116,7 @@ module xtc_lane_ebuf
   assign window_high = EB_PTR_W'(trim_q) + EB_PTR_W'(2);
   assign in_window   = (distance >= window_low) && (distance <= window_high);
 
-  assign start = !running && (distance == EB_PTR_W'(trim_q) + EB_PTR_W'(1));
+  assign start = !running && !trim_change && (distance == EB_PTR_W'(trim_q) + EB_PTR_W'(1));
   assign slip  = running && !in_window;
   assign read  = start || (running && in_window && !trim_change);
 
