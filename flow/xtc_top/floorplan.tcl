@@ -32,11 +32,15 @@ set sram_master [[ord::get_db] findMaster $sram_cell]
 set sram_width  [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 
+# The south strip holds the SRAMs (21.6 um tall) and above them a band that
+# carries the horizontal wires past each SRAM column, where about 1,500 nets
+# cross. With a 4.3 um band (a 28 um strip) the global routes there needed
+# 2.6 times the tracks; a 10.8 um band brings them within reach.
 set core_margin   $y_step
 set end_channel   6.0
 set lane_channel  10.0
 set north_channel 8.0
-set south_strip   28.0
+set south_strip   34.5
 
 set lane_pitch  [snap_up [expr {$lane_width + $lane_channel}] $x_step]
 set lane_left   [snap_up $end_channel $x_step]
@@ -103,6 +107,12 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+# The swap makes new instances, so it comes before any cell is given a region
+source flow/xtc_lane/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
 # Placement blockages and taps
 # ----------------------------------------------------------------------------
 # Soft blockages keep the placer's own cells out of the inter-lane channels
@@ -121,11 +131,11 @@ tapcell -distance $kit_tap_distance -tapcell_master $kit_tap_cell -endcap_master
     -halo_width_x 1.08 -halo_width_y 0.54 -row_min_width 4.0
 
 # ----------------------------------------------------------------------------
-# Pins, power grid and scan flops
+# Crossbar, pins and power grid
 # ----------------------------------------------------------------------------
+source flow/xtc_top/crossbar.tcl
 source flow/xtc_top/pins.tcl
 source flow/xtc_top/pdn.tcl
-source flow/xtc_lane/scan_swap.tcl
 
 # ----------------------------------------------------------------------------
 # Checks and database

@@ -10,7 +10,9 @@ TOP_KIT        := flow/common/kit.tcl
 TOP_SCRIPTS    := flow/common/session.tcl $(PNR_HOOKS) flow/xtc_top/design.tcl flow/xtc_top/report.tcl
 
 # The lane enters as its abstract and slow timing view, written by the lane
-# flow. Without the timing view its paths are left untimed.
+# flow. Without the timing view its paths are left untimed. The views are
+# hashed into this level's stamps but are no prerequisites, so that a build
+# of the top never starts the lane's own stages.
 LANE_VIEWS     ?= $(BUILD)/xtc_lane/views
 LANE_LEF       ?= $(LANE_VIEWS)/xtc_lane.lef
 LANE_LIB       ?= $(wildcard $(LANE_VIEWS)/xtc_lane_SS.lib)
@@ -34,9 +36,8 @@ $(TOP_BUILD)/%: export TOP_NETLIST := $(TOP_BUILD)/synth.v
 # ----------------------------------------------------------------------------
 # The lanes stay instances of the hardened block, timed by their view once it
 # exists, and the SRAMs are the kit's macros.
-$(TOP_BUILD)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(TOP_KIT) $(LANE_LIB) \
-                          tools/synth.tcl tools/tools.mk FORCE
-	@$(STAMP)
+$(TOP_BUILD)/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(TOP_KIT) tools/synth.tcl tools/tools.mk FORCE
+	@$(STAMP) $(LANE_LIB)
 
 $(TOP_BUILD)/synth.v: SYNTH_BLACKBOXES = xtc_lane
 $(TOP_BUILD)/synth.v: SYNTH_MACRO_LIBS = $(SRAM_LIB) $(LANE_LIB)
@@ -50,10 +51,11 @@ top-synth: $(TOP_BUILD)/synth.v
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.v $(LANE_LEF) $(TOP_SCRIPTS) \
-                              flow/xtc_top/floorplan.tcl flow/xtc_top/pins.tcl \
-                              flow/xtc_top/pdn.tcl flow/xtc_lane/scan_swap.tcl FORCE
-	@$(STAMP)
+$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.v $(TOP_SCRIPTS) \
+                              flow/xtc_top/floorplan.tcl flow/xtc_top/crossbar.tcl \
+                              flow/xtc_top/pins.tcl flow/xtc_top/pdn.tcl \
+                              flow/xtc_lane/scan_swap.tcl FORCE
+	@$(STAMP) $(LANE_LEF)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 	$(call layout,flow/xtc_top/floorplan.tcl,$(TOP_BUILD)/logs/floorplan.log)

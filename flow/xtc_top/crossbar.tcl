@@ -1,0 +1,80 @@
+# ============================================================================
+# crossbar.tcl : select banks of the crossbar under their victims
+# ============================================================================
+# Sourced by floorplan.tcl once the lanes are placed.
+
+set db           [ord::get_db]
+set bank_density 0.5
+set lane_count   8
+
+proc cell_area {master} {
+    expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+
+# ----------------------------------------------------------------------------
+# Select banks
+# ----------------------------------------------------------------------------
+# A victim's select bank is the cone behind its xb_agg_in pins: the one-hot
+# select registers and the AND-OR trees. Each bank is held right under the
+# span of its victim's xb_agg_in pins, in a box as wide as that span and as
+# tall as the bank needs at half density, so that no wire runs back from a
+# bank to its victim. The placer keeps all other cells out of these boxes.
+set bank_of [dict create]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set victim_pins [get_pins [list u_lane$lane/xb_agg_in[*] u_lane$lane/xb_agg_valid_in[*]]]
+    foreach cell [get_fanin -to $victim_pins -only_cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        dict lappend bank_of [$inst getName] $lane
+    }
+}
+
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set bank_cells($lane) {}
+    set bank_area($lane) 0.0
+}
+dict for {name lanes} $bank_of {
+    if {[llength $lanes] != 1} {
+        error "crossbar: $name serves the select banks of lanes $lanes"
+    }
+    set lane [lindex $lanes 0]
+    set inst [$block findInst $name]
+    lappend bank_cells($lane) $inst
+    set bank_area($lane) [expr {$bank_area($lane) + [cell_area [$inst getMaster]]}]
+}
+
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set left  1e12
+    set right 0
+    foreach iterm [[$block findInst u_lane$lane] getITerms] {
+        if {![string match xb_agg_* [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        set left  [expr {min($left, [$box xMin])}]
+        set right [expr {max($right, [$box xMax])}]
+    }
+    set width  [ord::dbu_to_microns [expr {$right - $left}]]
+    set height [snap_up [expr {$bank_area($lane) / $bank_density / $width}] $kit_row_height]
+    set region [odb::dbRegion_create $block select_bank_$lane]
+    odb::dbBox_create $region $left [ord::microns_to_dbu [expr {$lane_bottom - $height}]] \
+                              $right [ord::microns_to_dbu $lane_bottom]
+    foreach inst $bank_cells($lane) {
+        $region addInst $inst
+    }
+    puts [format "crossbar: select bank of lane %d, %d cells of %.1f um2 in %.1f x %.2f um" \
+        $lane [llength $bank_cells($lane)] $bank_area($lane) $width $height]
+}
+
+# The select cells take the hop's logic delay, so they move to LVT
+set lvt_swaps 0
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    foreach inst $bank_cells($lane) {
+        set master [$inst getMaster]
+        if {[regexp {^(DFF|SDF)} [$master getName]]} continue
+        set twin [$db findMaster [regsub {_R$} [$master getName] _L]]
+        if {$twin ne "NULL" && $twin ne $master} {
+            $inst swapMaster $twin
+            incr lvt_swaps
+        }
+    }
+}
+puts "crossbar: $lvt_swaps select cells moved to LVT"
