@@ -1,0 +1,182 @@
+# ============================================================================
+# checks.mk : the project's own sign-off checks and simulations
+# ============================================================================
+include tools/sim.mk
+
+CHECKS         := $(BUILD)/checks
+CHECK_THREADS  := 3
+CHECK_CORNERS  := SS FF
+CHECK_CHAINS   := 8
+SIGNOFF_OUT    := build/signoff
+
+# The databases judged: place until the levels are routed, then final. Only
+# final is timed with extracted parasitics.
+CHECK_STAGE    ?= place
+CHECK_LANE_DEF := $(BUILD)/xtc_lane/$(CHECK_STAGE).def
+CHECK_TOP_DEF  := $(BUILD)/xtc_top/$(CHECK_STAGE).def
+CHECK_LANE_LEF ?= $(BUILD)/xtc_lane/views/xtc_lane.lef
+CHECK_SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+CHECK_CELL_LEF := $(shell echo 'set kit_flavours {R L SL}; source flow/common/kit.tcl; puts [join $$kit_cell_lefs]' | tclsh)
+
+OWN_CHECKS := check-clocks check-capture-table check-shares check-ir sim-xprop sim-scan
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+$(CHECKS)/%: override THREADS := $(CHECK_THREADS)
+
+# ----------------------------------------------------------------------------
+# Netlists and estimated parasitics of both levels
+# ----------------------------------------------------------------------------
+FLAT := $(CHECKS)/flat
+FLAT_EXPORT := scripts/flat_export.tcl flow/common/kit.tcl flow/common/session.tcl
+
+$(FLAT)/lane.stamp: $(CHECK_LANE_DEF) $(FLAT_EXPORT) FORCE
+	@$(STAMP)
+
+$(FLAT)/xtc_lane.v $(FLAT)/xtc_lane.spef &: export EXPORT_DEF     = $(CHECK_LANE_DEF)
+$(FLAT)/xtc_lane.v $(FLAT)/xtc_lane.spef &: export EXPORT_NETLIST = $(FLAT)/xtc_lane.v
+$(FLAT)/xtc_lane.v $(FLAT)/xtc_lane.spef &: export EXPORT_SPEF    = $(FLAT)/xtc_lane.spef
+$(FLAT)/xtc_lane.v $(FLAT)/xtc_lane.spef &: $(FLAT)/lane.stamp
+	$(call layout,scripts/flat_export.tcl,$(FLAT)/export_lane.log)
+
+$(FLAT)/top.stamp: $(CHECK_TOP_DEF) $(CHECK_LANE_LEF) $(FLAT_EXPORT) FORCE
+	@$(STAMP)
+
+$(FLAT)/xtc_top.v $(FLAT)/xtc_top.spef &: export EXPORT_DEF     = $(CHECK_TOP_DEF)
+$(FLAT)/xtc_top.v $(FLAT)/xtc_top.spef &: export EXPORT_LEFS    = $(CHECK_SRAM_LEF) $(CHECK_LANE_LEF)
+$(FLAT)/xtc_top.v $(FLAT)/xtc_top.spef &: export EXPORT_NETLIST = $(FLAT)/xtc_top.v
+$(FLAT)/xtc_top.v $(FLAT)/xtc_top.spef &: export EXPORT_SPEF    = $(FLAT)/xtc_top.spef
+$(FLAT)/xtc_top.v $(FLAT)/xtc_top.spef &: $(FLAT)/top.stamp
+	$(call layout,scripts/flat_export.tcl,$(FLAT)/export_top.log)
+
+# ----------------------------------------------------------------------------
+# Flat timing, one corner a run
+# ----------------------------------------------------------------------------
+# Routed levels are read as sign-off wrote them, with its extracted
+# parasitics, so that names match without a second export.
+ifeq ($(CHECK_STAGE),final)
+FLAT_DATA         := final databases, parasitics extracted by sign-off
+FLAT_LANE_NETLIST := $(SIGNOFF_OUT)/xtc_lane/layout/final.v
+FLAT_TOP_NETLIST  := $(SIGNOFF_OUT)/xtc_top/layout/final.v
+flat_spef          = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+else
+FLAT_DATA         := databases of the $(CHECK_STAGE) stage, parasitics estimated from placement
+FLAT_LANE_NETLIST := $(FLAT)/xtc_lane.v
+FLAT_TOP_NETLIST  := $(FLAT)/xtc_top.v
+flat_spef          = $(FLAT)/$(1).spef
+endif
+
+FLAT_INPUTS := $(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST) \
+               $(foreach corner,$(CHECK_CORNERS),$(call flat_spef,xtc_lane,$(corner)) $(call flat_spef,xtc_top,$(corner))) \
+               scripts/clock_tree.tcl flow/common/kit.tcl constraints/xtc_top.func.sdc constraints/xtc_top.common.sdc
+
+$(FLAT)/timing.stamp: $(FLAT_INPUTS) FORCE
+	@$(STAMP)
+
+# The run writes its figures file last, so the file stands for a finished
+# run whatever its verdict, which check-clocks then reads.
+$(FLAT)/clock_tree_%.txt: export FLAT_CORNER       = $*
+$(FLAT)/clock_tree_%.txt: export FLAT_DATA         := $(FLAT_DATA)
+$(FLAT)/clock_tree_%.txt: export FLAT_OUT          := $(FLAT)
+$(FLAT)/clock_tree_%.txt: export FLAT_LANE_NETLIST := $(FLAT_LANE_NETLIST)
+$(FLAT)/clock_tree_%.txt: export FLAT_TOP_NETLIST  := $(FLAT_TOP_NETLIST)
+$(FLAT)/clock_tree_%.txt: export FLAT_LANE_SPEF     = $(call flat_spef,xtc_lane,$*)
+$(FLAT)/clock_tree_%.txt: export FLAT_TOP_SPEF      = $(call flat_spef,xtc_top,$*)
+$(FLAT)/clock_tree_%.txt: $(FLAT)/timing.stamp
+	@rm -f $@ $(FLAT)/capture_$*.tsv
+	-$(PNR_TOOL) -threads $(CHECK_THREADS) -no_splash -no_init -exit scripts/clock_tree.tcl > $(FLAT)/clock_tree_$*.log 2>&1
+	@test -s $@ || { tail -20 $(FLAT)/clock_tree_$*.log; echo "clock_tree: the $* run did not finish"; exit 1; }
+
+FLAT_RESULTS := $(CHECK_CORNERS:%=$(FLAT)/clock_tree_%.txt)
+
+check-clocks: $(FLAT_RESULTS)
+	@cat $^
+	@! grep -q '^clock_tree FAIL' $^
+
+# ----------------------------------------------------------------------------
+# Capture table
+# ----------------------------------------------------------------------------
+check-capture-table: $(FLAT_RESULTS) scripts/capture_table.py
+	$(PYTHON) scripts/capture_table.py $(CHECK_CORNERS:%=$(FLAT)/capture_%.tsv) -o doc/capture_table.rst
+
+# ----------------------------------------------------------------------------
+# Cell shares, utilization and channels
+# ----------------------------------------------------------------------------
+check-shares: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF) scripts/cell_shares.py
+	$(PYTHON) scripts/cell_shares.py --lane-def $(CHECK_LANE_DEF) --top-def $(CHECK_TOP_DEF) \
+	    --lef $(CHECK_CELL_LEF) $(CHECK_SRAM_LEF) $(CHECK_LANE_LEF)
+
+# ----------------------------------------------------------------------------
+# IR drop of both levels
+# ----------------------------------------------------------------------------
+check-ir: scripts/ir_sum.py
+	$(PYTHON) scripts/ir_sum.py --lane $(SIGNOFF_OUT)/xtc_lane/report.json --top $(SIGNOFF_OUT)/xtc_top/report.json
+
+# ============================================================================
+# Simulations
+# ============================================================================
+SIM := $(CHECKS)/sim
+
+# figure lines of a run's log and its verdict: $(call sim_result,LOG,NAME)
+define sim_result
+grep -E '^[a-z0-9_]+ [-0-9a-f]+$$|PASS$$|FAIL|Error|error' $(1) || true; \
+test $$status -eq 0 && grep -qx '$(2) PASS' $(1)
+endef
+
+# ----------------------------------------------------------------------------
+# Four-state run of the top's RTL
+# ----------------------------------------------------------------------------
+# The kit cells in the RTL take models that synthesis writes from Liberty, and
+# the clock gate, which has none, the testbench's own model.
+CHECK_LIBERTY := $(shell tclsh flow/common/libs.tcl SS)
+
+$(SIM)/liberty_cells.v: flow/common/kit.tcl
+	@mkdir -p $(dir $@)
+	$(call check_cell_models,$@,$(CHECK_LIBERTY))
+
+$(SIM)/xprop.f: $(TOP_RTL) $(SRAM_MODEL) sim/xprop_tb.sv $(SIM)/liberty_cells.v
+	printf '%s\n' $^ > $@
+
+sim-xprop: $(SIM)/xprop.f
+	@status=0; \
+	$(call check_sim,$<,tb/xtc_tb_cells.sv,xprop_tb,$(SIM)/xprop.log) || status=$$?; \
+	$(call sim_result,$(SIM)/xprop.log,xprop)
+
+# ----------------------------------------------------------------------------
+# Scan shift through the lane's stitched netlist
+# ----------------------------------------------------------------------------
+# The kit models cells of one threshold flavour only. The other flavours take
+# copies of them under their own names, in the build folder.
+CHECK_KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+$(SIM)/kit_cells_%.v:
+	@mkdir -p $(dir $@)
+	@test -n '$(CHECK_KIT_MODELS)' || { echo "sim-scan: no kit cell models under $(FLOW_HOME)"; exit 1; }
+	cat $(CHECK_KIT_MODELS) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+$(SIM)/chains.args: $(FLAT)/xtc_lane.v scripts/scan_chains.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/scan_chains.py $< --chains $(CHECK_CHAINS) --plusargs $@ > $(SIM)/chains.txt \
+	    || { cat $(SIM)/chains.txt; exit 1; }
+	@cat $(SIM)/chains.txt
+
+$(SIM)/scan.f: $(CHECK_KIT_MODELS) $(SIM)/kit_cells_L.v $(SIM)/kit_cells_SL.v $(FLAT)/xtc_lane.v sim/scan_shift_tb.sv
+	printf '%s\n' $^ > $@
+
+sim-scan: $(SIM)/scan.f $(SIM)/chains.args
+	@status=0; \
+	$(call check_sim,$<,,scan_shift_tb,$(SIM)/scan_shift.log,$(CHECK_SIM_GATES) $$(cat $(SIM)/chains.args)) || status=$$?; \
+	$(call sim_result,$(SIM)/scan_shift.log,scan_shift)
+
+# ============================================================================
+# All own checks
+# ============================================================================
+# Every check runs, whatever the others give, and a miss of any fails.
+own-checks:
+	@failed=0; \
+	for target in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "own-checks: $$verdict $$target"; \
+	done; \
+	echo "own-checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
+	test $$failed -eq 0
