@@ -13,7 +13,11 @@ set_case_analysis 1 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # scan_clk
 # ----------------------------------------------------------------------------
-create_clock -name scan_clk -period 10000 -waveform {0 5000} [get_ports scan_clk]
+# Each lane's own mux feeds its capture side from scan_clk in this mode, but
+# the lane's timing view names that clock pin lane_clk. The forwarded clock
+# ports therefore carry scan_clk too, so the lanes' capture registers shift
+# on the one clock here as they do inside the lane.
+create_clock -name scan_clk -period 10000 -waveform {0 5000} [get_ports {scan_clk lane*_clk}]
 
 source constraints/xtc_top.common.sdc
 source /opt/signoff/sdc.tcl
