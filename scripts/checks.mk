@@ -10,10 +10,11 @@ CHECK_CHAINS   := 8
 SIGNOFF_OUT    := build/signoff
 
 # The databases judged: place until the levels are routed, then final. Only
-# final is timed with extracted parasitics.
+# final is timed with extracted parasitics. Either level's DEF can be named
+# apart, for a level that is a stage ahead of the other.
 CHECK_STAGE    ?= place
-CHECK_LANE_DEF := $(BUILD)/xtc_lane/$(CHECK_STAGE).def
-CHECK_TOP_DEF  := $(BUILD)/xtc_top/$(CHECK_STAGE).def
+CHECK_LANE_DEF ?= $(BUILD)/xtc_lane/$(CHECK_STAGE).def
+CHECK_TOP_DEF  ?= $(BUILD)/xtc_top/$(CHECK_STAGE).def
 CHECK_LANE_LEF ?= $(BUILD)/xtc_lane/views/xtc_lane.lef
 CHECK_SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
 CHECK_CELL_LEF := $(shell echo 'set kit_flavours {R L SL}; source flow/common/kit.tcl; puts [join $$kit_cell_lefs]' | tclsh)
@@ -60,7 +61,7 @@ FLAT_LANE_NETLIST := $(SIGNOFF_OUT)/xtc_lane/layout/final.v
 FLAT_TOP_NETLIST  := $(SIGNOFF_OUT)/xtc_top/layout/final.v
 flat_spef          = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
 else
-FLAT_DATA         := databases of the $(CHECK_STAGE) stage, parasitics estimated from placement
+FLAT_DATA         := $(CHECK_LANE_DEF) and $(CHECK_TOP_DEF), parasitics estimated from placement
 FLAT_LANE_NETLIST := $(FLAT)/xtc_lane.v
 FLAT_TOP_NETLIST  := $(FLAT)/xtc_top.v
 flat_spef          = $(FLAT)/$(1).spef
@@ -145,8 +146,9 @@ sim-xprop: $(SIM)/xprop.f
 # ----------------------------------------------------------------------------
 # Scan shift through the lane's stitched netlist
 # ----------------------------------------------------------------------------
-# The kit models cells of one threshold flavour only. The other flavours take
-# copies of them under their own names, in the build folder.
+# The simulator runs the kit's own cell models. The kit models one threshold
+# flavour only, so the other flavours take copies under their own names, in
+# the build folder.
 CHECK_KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
 $(SIM)/kit_cells_%.v:
