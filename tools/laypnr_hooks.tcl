@@ -31,3 +31,20 @@ proc options_timed_placement {} {
 proc options_repair_design {} {
     return {-case_ports}
 }
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The lane clock mux stays one cell. Copies of it, spread over the lane, would
+# need lane_clk's pin net buffered out to them.
+proc options_clock_tree {} {
+    return {-no_gate_clones}
+}
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# The delay cells serve hold repair alone, and no later step resizes them.
+proc hook_hold_cells {} {
+    set_hold_only [get_lib_cells HB*xp67_ASAP7_75t_*]
+}
