@@ -1,0 +1,18 @@
+=============
+Run records
+=============
+
+Every run that decided something has a record in this folder. The table below lists them with the
+stage each reached. Slacks are at SS with 5% OCV and 27/8 ps uncertainty; before the clock tree the
+clocks are ideal. Overflow is global-route overflow (``-`` before global routing) and DRC is the
+router's violation count.
+
+=====  =====================================  ==========  ========  ========  ========  ========  =====  ==========  ========
+Run    Record                                 Stage       WNS ps    TNS ps    Hold ps   Overflow  DRC    Cell um2    Commit
+=====  =====================================  ==========  ========  ========  ========  ========  =====  ==========  ========
+R01    `r01_lane_place.rst`_                  placement   +19.9     0         +33.3     \-        \-     4,488.5     91ccb48
+R02    `r02_top_place.rst`_                   placement   +22.0     0         +41.6     \-        \-     4,783.1     adc4df5
+=====  =====================================  ==========  ========  ========  ========  ========  =====  ==========  ========
+
+.. _r01_lane_place.rst: r01_lane_place.rst
+.. _r02_top_place.rst: r02_top_place.rst
