@@ -40,11 +40,3 @@ proc options_repair_design {} {
 proc options_clock_tree {} {
     return {-no_gate_clones}
 }
-
-# ----------------------------------------------------------------------------
-# Hold repair
-# ----------------------------------------------------------------------------
-# The delay cells serve hold repair alone, and no later step resizes them.
-proc hook_hold_cells {} {
-    set_hold_only [get_lib_cells HB*xp67_ASAP7_75t_*]
-}
