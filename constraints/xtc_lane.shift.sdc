@@ -24,14 +24,22 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # Tester interface
 # ----------------------------------------------------------------------------
-# Through the top, the tester drives and strobes every data pin on scan_clk,
+# Through the top, the tester drives and strobes the data pins on scan_clk,
 # within a fifth of its period either way.
 set shift_arrival [at_mean_arrival scan_clk]
-set tester_inputs [get_ports {soft_in[*] dec_in[*] xb_agg_in[*] xb_agg_valid_in[*]
-                              coef_in[*] level_in[*] ebuf_trim_in core_rst_n scan_in[*]}]
+set tester_inputs [get_ports {soft_in[*] dec_in[*] coef_in[*] level_in[*] ebuf_trim_in core_rst_n scan_in[*]}]
 set tester_outputs [all_outputs]
 set_input_delay  {*}$shift_arrival -max 2000 $tester_inputs
 set_input_delay  {*}$shift_arrival -min 0    $tester_inputs
 set_output_delay {*}$shift_arrival -max 2000 $tester_outputs
 set_output_delay {*}$shift_arrival -min 0    $tester_outputs
 
+# ----------------------------------------------------------------------------
+# Crossbar inputs
+# ----------------------------------------------------------------------------
+# In shift mode as in functional mode the crossbar inputs come from another
+# lane's read register through the top's select logic, so they keep the
+# functional minimum delay.
+set crossbar_in [get_ports {xb_agg_in[*] xb_agg_valid_in[*]}]
+set_input_delay {*}$shift_arrival -max 2000 $crossbar_in
+set_input_delay {*}$shift_arrival -min 30   $crossbar_in
