@@ -8,7 +8,8 @@ LANE_SDC       := constraints/xtc_lane.common.sdc $(LANE_SDC_FUNC) $(LANE_SDC_SH
 LANE_KIT       := flow/common/kit.tcl
 LANE_THREADS   := 4
 
-.PHONY: lane-synth lane-floorplan lane-place lane-views lane-eqcheck lane-checks lane-floorplan-check lane-ci
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-place-views \
+        lane-congestion lane-signoff lane-eqcheck lane-checks lane-floorplan-check lane-ci
 
 # Every lane stage runs on four threads, whatever the caller asks, so that
 # its results repeat exactly.
@@ -70,26 +71,122 @@ lane-place: $(LANE_BUILD)/place.odb $(LANE_BUILD)/place.png
 $(LANE_BUILD)/place.def: $(LANE_BUILD)/place.odb
 
 # ----------------------------------------------------------------------------
-# Picture
+# Clock trees and repair
 # ----------------------------------------------------------------------------
-$(LANE_BUILD)/place.png: export IMAGE_DEF := $(LANE_BUILD)/place.def
-$(LANE_BUILD)/place.png: export IMAGE_PNG := $(LANE_BUILD)/place.png
-$(LANE_BUILD)/place.png: $(LANE_BUILD)/place.def flow/xtc_lane/image.tcl
-	$(call picture,flow/xtc_lane/image.tcl,$(LANE_BUILD)/logs/image.log)
+LANE_TIMING := flow/xtc_lane/timing.tcl flow/xtc_lane/report.tcl $(LANE_SDC)
+
+$(LANE_BUILD)/cts.stamp: $(LANE_SESSION) flow/xtc_lane/cts.tcl $(LANE_TIMING) FORCE
+	@$(STAMP)
+
+$(LANE_BUILD)/cts.odb: $(LANE_BUILD)/place.odb $(LANE_BUILD)/cts.stamp
+	$(call layout,flow/xtc_lane/cts.tcl,$(LANE_BUILD)/logs/cts.log)
+	@grep -E "^cts: " $(LANE_BUILD)/logs/cts.log
+
+lane-cts: $(LANE_BUILD)/cts.odb
+
+# ----------------------------------------------------------------------------
+# Global route and repair
+# ----------------------------------------------------------------------------
+$(LANE_BUILD)/grt.stamp: $(LANE_SESSION) flow/xtc_lane/grt.tcl $(LANE_TIMING) FORCE
+	@$(STAMP)
+
+$(LANE_BUILD)/grt.odb: $(LANE_BUILD)/cts.odb $(LANE_BUILD)/grt.stamp
+	$(call layout,flow/xtc_lane/grt.tcl,$(LANE_BUILD)/logs/grt.log)
+	@grep -E "^grt: " $(LANE_BUILD)/logs/grt.log
+
+# Demand over the lane from the route guides, with the tracks' pitches
+lane-congestion: $(LANE_BUILD)/grt.odb flow/common/congestion_map.py
+	$(PYTHON) flow/common/congestion_map.py --guides $(LANE_BUILD)/reports/grt.guide \
+	    --pitch M2=0.039 M3=0.036 M4=0.048 M5=0.048 --png $(LANE_BUILD)/reports/grt_congestion.png
+
+# ----------------------------------------------------------------------------
+# Fill and detailed route
+# ----------------------------------------------------------------------------
+$(LANE_BUILD)/route.stamp: $(LANE_SESSION) flow/xtc_lane/route.tcl flow/xtc_lane/fill.tcl FORCE
+	@$(STAMP)
+
+$(LANE_BUILD)/route.odb: $(LANE_BUILD)/grt.odb $(LANE_BUILD)/route.stamp
+	$(call layout,flow/xtc_lane/route.tcl,$(LANE_BUILD)/logs/route.log)
+	@grep -E "DRT-0199|violations" $(LANE_BUILD)/logs/route.log | tail -3
+
+lane-route: $(LANE_BUILD)/route.odb
+
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+$(LANE_BUILD)/eco.stamp: $(LANE_SESSION) flow/xtc_lane/eco.tcl flow/xtc_lane/fill.tcl $(LANE_TIMING) FORCE
+	@$(STAMP)
+
+$(LANE_BUILD)/eco.odb: $(LANE_BUILD)/route.odb $(LANE_BUILD)/eco.stamp
+	$(call layout,flow/xtc_lane/eco.tcl,$(LANE_BUILD)/logs/eco.log)
+	@grep -E "^eco_start: (SS|FF|shift)|DRT-0199" $(LANE_BUILD)/logs/eco.log | tail -5
+
+# ----------------------------------------------------------------------------
+# Final database, extracted timing, GDS and picture
+# ----------------------------------------------------------------------------
+LANE_FINAL_FROM := eco
+LANE_FLAVOURS   := R L SL
+LAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+
+$(LANE_BUILD)/final.stamp: $(LANE_SESSION) flow/xtc_lane/final.tcl $(LANE_TIMING) FORCE
+	@$(STAMP)
+
+$(LANE_BUILD)/final.odb: export FINAL_FROM = $(LANE_FINAL_FROM)
+$(LANE_BUILD)/final.odb: $(LANE_BUILD)/$(LANE_FINAL_FROM).odb $(LANE_BUILD)/final.stamp
+	$(call layout,flow/xtc_lane/final.tcl,$(LANE_BUILD)/logs/final.log)
+	@grep -E "^final: " $(LANE_BUILD)/logs/final.log
+
+$(LANE_BUILD)/final.def: $(LANE_BUILD)/final.odb
+
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def flow/common/gds_merge.py
+	$(LAYOUT_PYTHON) flow/common/gds_merge.py --lyt $(shell tclsh flow/common/libs.tcl LYT) \
+	    --lef $(shell tclsh flow/common/libs.tcl LEF "$(LANE_FLAVOURS)") \
+	    --gds $(shell tclsh flow/common/libs.tcl GDS "$(LANE_FLAVOURS)") \
+	    --def $< --out $@ > $(LANE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(LANE_BUILD)/logs/gds.log; exit 1; }
+	@cat $(LANE_BUILD)/logs/gds.log
+
+lane-final: $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.png
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+$(LANE_BUILD)/%.png: export IMAGE_DEF = $(LANE_BUILD)/$*.def
+$(LANE_BUILD)/%.png: export IMAGE_PNG = $(LANE_BUILD)/$*.png
+$(LANE_BUILD)/%.png: export IMAGE_FLAVOURS = $(LANE_FLAVOURS)
+$(LANE_BUILD)/%.png: $(LANE_BUILD)/%.def flow/xtc_lane/image.tcl
+	$(call picture,flow/xtc_lane/image.tcl,$(LANE_BUILD)/logs/image_$*.log)
 
 # ----------------------------------------------------------------------------
 # Abstract and timing views for the top
 # ----------------------------------------------------------------------------
+# The top reads the views of the final lane. CI writes the same views from
+# the placed lane into a folder of their own, as a check of the flow.
 LANE_VIEW_CORNERS := SS TT FF
 
 $(LANE_BUILD)/views/xtc_lane_%.lib: export VIEW_CORNER = $*
-$(LANE_BUILD)/views/xtc_lane_%.lib: export VIEW_DB     = place
-$(LANE_BUILD)/views/xtc_lane_%.lib: $(LANE_BUILD)/place.odb flow/xtc_lane/views.tcl
+$(LANE_BUILD)/views/xtc_lane_%.lib: export VIEW_DB     = final
+$(LANE_BUILD)/views/xtc_lane_%.lib: export VIEW_DIR    = views
+$(LANE_BUILD)/views/xtc_lane_%.lib: $(LANE_BUILD)/final.odb flow/xtc_lane/views.tcl $(LANE_SDC)
 	$(call layout,flow/xtc_lane/views.tcl,$(LANE_BUILD)/logs/views_$*.log)
 
 $(LANE_BUILD)/views/xtc_lane.lef: $(LANE_BUILD)/views/xtc_lane_SS.lib
 
 lane-views: $(LANE_VIEW_CORNERS:%=$(LANE_BUILD)/views/xtc_lane_%.lib) $(LANE_BUILD)/views/xtc_lane.lef
+
+$(LANE_BUILD)/place_views/xtc_lane_%.lib: export VIEW_CORNER = $*
+$(LANE_BUILD)/place_views/xtc_lane_%.lib: export VIEW_DB     = place
+$(LANE_BUILD)/place_views/xtc_lane_%.lib: export VIEW_DIR    = place_views
+$(LANE_BUILD)/place_views/xtc_lane_%.lib: $(LANE_BUILD)/place.odb flow/xtc_lane/views.tcl $(LANE_SDC)
+	$(call layout,flow/xtc_lane/views.tcl,$(LANE_BUILD)/logs/place_views_$*.log)
+
+lane-place-views: $(LANE_VIEW_CORNERS:%=$(LANE_BUILD)/place_views/xtc_lane_%.lib)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# A whole run of the sign-off command on the final lane.
+lane-signoff: $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.def $(LANE_BUILD)/synth.v
+	signoff run signoff/xtc_lane.toml
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist
@@ -121,4 +218,4 @@ lane-checks: lane-checks-func lane-checks-shift
 lane-floorplan-check: $(LANE_BUILD)/place.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --flow flow/xtc_lane --report $(LANE_BUILD)/reports/floorplan_check.txt
 
-lane-ci: lane-checks lane-floorplan-check lane-eqcheck lane-views
+lane-ci: lane-checks lane-floorplan-check lane-eqcheck lane-place-views

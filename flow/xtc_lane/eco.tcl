@@ -1,0 +1,59 @@
+# ============================================================================
+# eco.tcl : repair of the routed lane on extracted parasitics
+# ============================================================================
+set kit_flavours {R L SL}
+source flow/common/session.tcl
+
+set build   [file normalize $::env(LANE_BUILD)]
+set reports [file join $build reports]
+file mkdir $reports
+
+set corners {SS FF}
+read_kit $corners
+read_db [file join $build route.odb]
+read_wire_values
+flow_hook constraints
+
+source flow/xtc_lane/timing.tcl
+source flow/xtc_lane/report.tcl
+define_lane_modes $corners
+
+extract_parasitics -ext_model_file $kit_rcx_rules
+set spef [file join $build eco_start.spef]
+write_spef $spef
+read_spef $spef
+read_lane_constraints
+allow_hold_cells
+report_stage eco_start
+
+# ============================================================================
+# Repair
+# ============================================================================
+# The fill makes way for the repair's cells and comes back afterwards. The
+# nets that the repair touches are routed again, the rest keep their wires.
+set setup_margin 3
+set hold_margin  3
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# ============================================================================
+# Fill and route
+# ============================================================================
+source flow/xtc_lane/fill.tcl
+place_lane_fill
+
+detailed_route -output_drc [file join $reports eco_drc.rpt] -verbose 1 \
+    {*}[hook_options detailed_route]
+
+set antenna_faults [check_antennas -report_file [file join $reports eco_antennas.rpt]]
+if {$antenna_faults} {
+    error "eco: $antenna_faults antenna violations"
+}
+
+save_stage $build eco

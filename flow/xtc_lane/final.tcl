@@ -1,0 +1,39 @@
+# ============================================================================
+# final.tcl : lane final database, extraction and timing report
+# ============================================================================
+set kit_flavours {R L SL}
+source flow/common/session.tcl
+
+set build   [file normalize $::env(LANE_BUILD)]
+set reports [file join $build reports]
+file mkdir $reports
+
+set corners {SS FF}
+read_kit $corners
+read_db [file join $build $::env(FINAL_FROM).odb]
+read_wire_values
+flow_hook constraints
+
+# ============================================================================
+# Final database
+# ============================================================================
+# Written before extraction, which drops the router's patches.
+save_stage $build final
+
+# ============================================================================
+# Extracted timing
+# ============================================================================
+# The kit has one set of RC rules. The file is read for every scene, so that
+# the fast corner's hold is timed on it too.
+source flow/xtc_lane/timing.tcl
+source flow/xtc_lane/report.tcl
+define_lane_modes $corners
+
+extract_parasitics -ext_model_file $kit_rcx_rules
+set spef [file join $build final.spef]
+write_spef $spef
+read_spef $spef
+read_lane_constraints
+
+report_clock_tree final $corners
+report_stage final
