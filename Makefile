@@ -25,7 +25,50 @@ include rtl/sources.mk
 # Tools, flows and checks
 # ----------------------------------------------------------------------------
 include tools/tools.mk
--include flow/xtc_lane/xtc_lane.mk
--include flow/xtc_top/xtc_top.mk
--include tb/bench.mk
--include model/model.mk
+include flow/xtc_lane/xtc_lane.mk
+include flow/xtc_top/xtc_top.mk
+include tb/bench.mk
+include model/model.mk
+include scripts/checks.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off groups run by CI
+# ----------------------------------------------------------------------------
+SIGNOFF_FUNCTION := lock,design,bench
+
+.PHONY: ci ci-function-lane ci-function-top ci-early-lane ci-early-top
+
+ci-function-top:
+	signoff run signoff/xtc_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/ci/function_top
+
+ci-function-lane:
+	signoff run signoff/xtc_lane.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/ci/function_lane
+
+ci-early-lane: $(BUILD)/xtc_lane/place.def
+	signoff run signoff/xtc_lane.toml --early $< --out $(BUILD)/ci/early_lane
+
+ci-early-top: $(BUILD)/xtc_top/synth.v
+	signoff run signoff/xtc_top.toml --early $< --out $(BUILD)/ci/early_top
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci:
+	scripts/ci.sh \
+	  model=model-test \
+	  function_top=ci-function-top \
+	  function_lane=ci-function-lane \
+	  lane_flow=lane-ci \
+	  early_lane=ci-early-lane \
+	  early_top=ci-early-top
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels from a clean build
+# ----------------------------------------------------------------------------
+# The lane first, since the top reads its views and its sign-off report.
+.PHONY: signoff
+signoff:
+	scripts/ci.sh \
+	  lane=lane-signoff \
+	  top=top-signoff \
+	  own_checks=own-checks
