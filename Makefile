@@ -47,8 +47,11 @@ ci-function-lane:
 ci-early-lane: $(BUILD)/xtc_lane/place.def
 	signoff run signoff/xtc_lane.toml --early $< --out $(BUILD)/ci/early_lane
 
-ci-early-top: $(BUILD)/xtc_top/synth.v
-	signoff run signoff/xtc_top.toml --early $< --out $(BUILD)/ci/early_top
+# CI does not route the lane, so the top is synthesized against the views of
+# the placed lane.
+ci-early-top: lane-place-views
+	$(MAKE) --no-print-directory $(BUILD)/xtc_top/synth.v LANE_VIEWS=$(BUILD)/xtc_lane/place_views
+	signoff run signoff/xtc_top.toml --early $(BUILD)/xtc_top/synth.v --out $(BUILD)/ci/early_top
 
 # ----------------------------------------------------------------------------
 # Continuous integration

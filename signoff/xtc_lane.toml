@@ -76,6 +76,13 @@ name      = ["err_out*", "ebuf_status_out*"]
 modes     = ["func"]
 output_ns = [0.0, 0.450]
 
+# The crossbar inputs keep their functional minimum in shift mode, since
+# another lane's read register drives them through the select logic there too
+[[timing.port]]
+name      = ["xb_agg_in*", "xb_agg_valid_in*"]
+modes     = ["shift"]
+input_ns  = [0.030, 2.0]
+
 # In shift mode only the chains move, and the tester's strobes are slow
 [[timing.port]]
 name      = ["*"]
