@@ -141,6 +141,7 @@ module xtc_tb;
   int loop_256     = 256;
   int loop_512     = 512;
   int loop_1024    = 1024;
+  int loop_729     = 729;
 
   // ==========================================================================
   // Result counters
@@ -151,6 +152,8 @@ module xtc_tb;
   int  reads_checked = 0;
   int  notes_printed = 0;
   bit  checking      = 1'b0;
+  bit  init_done     = 1'b0;
+  bit  verbose       = 1'b0;
   bit  finished      = 1'b0;
 
   function automatic void fail(input string message);
@@ -268,6 +271,9 @@ module xtc_tb;
       k = int'($ceil((base - START_NS - lane_phase[n]) / period_ns));
       t = START_NS + lane_phase[n] + k * period_ns;
       lane_rephase[n] = 1'b0;
+
+      // Word k of every lane is launched in the same period, phase aside
+      lane_count[n] = k - 1;
     end else begin
       t = lane_nominal[n] + lane_period[n];
     end
@@ -336,6 +342,7 @@ module xtc_tb;
       real rise;
       logic [479:0] next_word;
       lane_clk[n] = 1'b0;
+      wait (init_done);
       forever begin
         rise = next_lane_edge(n);
         lane_next_rise[n] = rise;
@@ -411,7 +418,6 @@ module xtc_tb;
   int         rptr       [LANES];
   bit         running    [LANES];
   int         trim_q     [LANES];
-  int         trim_seen  [LANES];
   int         slip_count [LANES];
   int         last_slip  [LANES];
   bit         d_seen     [LANES][EB_DEPTH];
@@ -421,9 +427,9 @@ module xtc_tb;
   bit         running_before [LANES];
 
   // One core_clk edge of a buffer's read side. The distance is taken before
-  // the read, a start needs it exactly equal to 1 + trim, and a change of the
-  // registered trim restarts the read like a slip without the flag.
-  function automatic void read_step(inout int ptr, inout bit run, inout int trim_reg, inout int trim_prev,
+  // the read and a start needs it exactly equal to 1 + trim. At the edge that
+  // registers a new trim the read side neither reads nor starts.
+  function automatic void read_step(inout int ptr, inout bit run, inout int trim_reg, input int trim_in,
                                     input int ws, input bit reset, output bit read, output int read_ptr,
                                     output int d, output bit slip);
     d        = (ws - ptr) & 7;
@@ -433,13 +439,13 @@ module xtc_tb;
     if (reset) begin
       run = 1'b0;
       ptr = 0;
+    end else if (trim_in != trim_reg) begin
+      run = 1'b0;
     end else if (!run) begin
       if (d == 1 + trim_reg) begin
         read = 1'b1;
         run  = 1'b1;
       end
-    end else if (trim_reg != trim_prev) begin
-      run = 1'b0;
     end else if (d < trim_reg || d > trim_reg + 2) begin
       run  = 1'b0;
       slip = 1'b1;
@@ -448,7 +454,7 @@ module xtc_tb;
     end
     if (read)
       ptr = (ptr + 1) % EB_DEPTH;
-    trim_prev = trim_reg;
+    trim_reg = trim_in;
   endfunction
 
   // History by core cycle
@@ -522,7 +528,8 @@ module xtc_tb;
       if (!lane_reset && lane_was_reset[n])
         release_ws[n] = ws;
       lane_was_reset[n] = lane_reset;
-      read_step(rptr[n], running[n], trim_q[n], trim_seen[n], ws, lane_reset, read, read_ptr, d, slip);
+      read_step(rptr[n], running[n], trim_q[n], core_reset ? 0 : int'(r_trim[n]), ws, lane_reset,
+                read, read_ptr, d, slip);
       if (!lane_reset)
         d_seen[n][d] = 1'b1;
       if (slip) begin
@@ -549,7 +556,6 @@ module xtc_tb;
       h_stat[n][hc] = (running[n] ? 8 : 0) + d;
       h_lrst[n][hc] = lane_reset;
 
-      trim_q[n]     = core_reset ? 0 : int'(r_trim[n]);
       wsync2[n]     = wsync1[n];
       wsync1[n]     = wgray[n];
       lrst_sync2[n] = lrst_sync1[n];
@@ -732,8 +738,8 @@ module xtc_tb;
   localparam int LT_ADAPT = 1;
   localparam int LT_GRACE = 2;
 
-  longint lms_total [LANES][SLOTS][TAPS][LMS_HIST];
-  int     lms_edge  [LANES][SLOTS][LMS_HIST];
+  longint lms_total [LANES][LANES][TAPS][LMS_HIST];
+  int     lms_edge  [LANES][LANES][TAPS][LMS_HIST];
 
   int lt_mode;
   int lt_grace_end;
@@ -742,8 +748,6 @@ module xtc_tb;
   bit lt_alive   [MAX_CAND];
   bit lt_pending [LANES];
   bit lt_forced  [LANES][SLOTS];
-  bit lt_target_set [LANES];
-  int lt_target  [LANES][SLOTS][TAPS];
   int lt_mixed_words [LANES];
   int lt_trans_cycle [LANES][16];
   int lt_updates;
@@ -763,7 +767,6 @@ module xtc_tb;
     lt_update_due = 1'b0;
     for (int v = 0; v < lanes_n; v++) begin
       lt_pending[v] = 1'b0;
-      lt_target_set[v] = 1'b0;
       lt_mixed_words[v] = 0;
       prev_change[v] = -NEVER;
       for (int s = 0; s < slots_n; s++)
@@ -782,33 +785,43 @@ module xtc_tb;
       lt_alive[k] = (k <= lt_hi - lt_lo);
     for (int v = 0; v < lanes_n; v++) begin
       lt_pending[v] = 1'b1;
-      lt_target_set[v] = 1'b0;
       lt_mixed_words[v] = 0;
       for (int s = 0; s < slots_n; s++)
         lt_forced[v][s] = 1'b0;
     end
   endfunction
 
-  function automatic longint window_sum(input int v, input int s, input int t, input int start);
-    longint sum;
-    sum = lms_total[v][s][t][(start + SNAP_DEPTH - 1) % LMS_HIST]
-        - lms_total[v][s][t][(start - 1) % LMS_HIST];
-    if (t == TAPS - 1)
-      sum = sum - lms_edge[v][s][start % LMS_HIST];
-    return sum;
+  function automatic longint window_sum(input int v, input int a, input int t, input int start);
+    return lms_total[v][a][t][(start + SNAP_DEPTH - 1) % LMS_HIST]
+         - lms_total[v][a][t][(start - 1) % LMS_HIST]
+         - lms_edge[v][a][t][start % LMS_HIST];
   endfunction
 
-  function automatic void candidate(input int v, input int start, output int coef [SLOTS][TAPS]);
+  // A slot whose select changed during this update holds zero if the change
+  // met its pass, and steps from zero with the new source if it came before
+  // the pass; bit s of the variant picks the second reading for slot s.
+  function automatic bit variant_allowed(input int v, input int variant);
     for (int s = 0; s < slots_n; s++)
+      if (variant[s] && !lt_forced[v][s])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void candidate(input int v, input int start, input int variant,
+                                    output int coef [SLOTS][TAPS]);
+    int a;
+    for (int s = 0; s < slots_n; s++) begin
+      a = int'(r_src[v][s]);
       for (int t = 0; t < taps_n; t++) begin
-        if (lt_forced[v][s])
+        if (lt_forced[v][s] && !variant[s])
           coef[s][t] = 0;
         else if (slot_on(v, s))
-          coef[s][t] = saturate(r_coef[v][s][t] + sign_of(int'(window_sum(v, s, t, start))),
-                                COEF_MIN, COEF_MAX);
+          coef[s][t] = saturate((lt_forced[v][s] ? 0 : r_coef[v][s][t])
+                                + sign_of(int'(window_sum(v, a, t, start))), COEF_MIN, COEF_MAX);
         else
           coef[s][t] = r_coef[v][s][t];
       end
+    end
   endfunction
 
   function automatic bit same_coef(input int a [SLOTS][TAPS], input int b [SLOTS][TAPS]);
@@ -821,6 +834,7 @@ module xtc_tb;
 
   function automatic void prune(input int v, input int keep [SLOTS][TAPS], input int cutoff);
     int coef [SLOTS][TAPS];
+    bit keep_start;
     for (int k = 0; k <= lt_hi - lt_lo; k++) begin
       if (!lt_alive[k])
         continue;
@@ -828,9 +842,15 @@ module xtc_tb;
         lt_alive[k] = 1'b0;
         continue;
       end
-      candidate(v, lt_lo + k, coef);
-      if (!same_coef(coef, keep))
-        lt_alive[k] = 1'b0;
+      keep_start = 1'b0;
+      for (int variant = 0; variant < loop_4; variant++) begin
+        if (!variant_allowed(v, variant))
+          continue;
+        candidate(v, lt_lo + k, variant, coef);
+        if (same_coef(coef, keep))
+          keep_start = 1'b1;
+      end
+      lt_alive[k] = keep_start;
     end
   endfunction
 
@@ -847,9 +867,12 @@ module xtc_tb;
     prev_change[v] = c;
     r_coef[v] = coef;
     lt_pending[v] = 1'b0;
-    lt_target_set[v] = 1'b0;
     lt_trans_cycle[v][lt_updates % 16] = c;
     transitions++;
+    if (verbose)
+      $display("NOTE lane %0d coefficients (%0d %0d %0d) (%0d %0d %0d) from the word at cycle %0d, update %0d, %0d starts alive",
+               v, coef[0][0], coef[0][1], coef[0][2], coef[1][0], coef[1][1], coef[1][2], c, lt_updates + 1,
+               alive_count());
   endfunction
 
   // A detector word that differs from the current coefficients is explained
@@ -860,60 +883,102 @@ module xtc_tb;
     int coef [SLOTS][TAPS];
     int result;
     bit seen;
+    bit mixed;
 
     if (!(lt_mode == LT_ADAPT || (lt_mode == LT_GRACE && cycle <= lt_grace_end)) || !lt_pending[v])
       return 1'b0;
 
-    if (lt_target_set[v]) begin
-      result = match_transition(v, c, lt_target[v], observed);
-      if (result == 2) begin
-        adopt(v, lt_target[v], c);
-        return 1'b1;
-      end
-      if (result == 1 && lt_mixed_words[v] < 4) begin
-        lt_mixed_words[v]++;
-        return 1'b1;
-      end
-      return 1'b0;
-    end
-
     tried_count = 0;
+    mixed = 1'b0;
     for (int k = 0; k <= lt_hi - lt_lo; k++) begin
       if (!lt_alive[k] || lt_lo + k + SNAP_DEPTH > c)
         continue;
-      candidate(v, lt_lo + k, coef);
-      if (same_coef(coef, r_coef[v]))
-        continue;
-      seen = 1'b0;
-      for (int m = 0; m < tried_count; m++)
-        if (same_coef(tried[m], coef))
-          seen = 1'b1;
-      if (seen || tried_count == 16)
-        continue;
-      tried[tried_count] = coef;
-      tried_count++;
-      result = match_transition(v, c, coef, observed);
-      if (result == 2) begin
-        prune(v, coef, c);
-        adopt(v, coef, c);
-        return 1'b1;
-      end
-      if (result == 1) begin
-        prune(v, coef, c);
-        lt_target_set[v] = 1'b1;
-        lt_target[v] = coef;
-        lt_mixed_words[v] = 1;
-        return 1'b1;
+      for (int variant = 0; variant < loop_4; variant++) begin
+        if (!variant_allowed(v, variant))
+          continue;
+        candidate(v, lt_lo + k, variant, coef);
+        if (same_coef(coef, r_coef[v]))
+          continue;
+        seen = 1'b0;
+        for (int m = 0; m < tried_count; m++)
+          if (same_coef(tried[m], coef))
+            seen = 1'b1;
+        if (seen || tried_count == 16)
+          continue;
+        tried[tried_count] = coef;
+        tried_count++;
+        result = match_transition(v, c, coef, observed);
+        if (result == 2) begin
+          prune(v, coef, c);
+          adopt(v, coef, c);
+          return 1'b1;
+        end
+        if (result == 1)
+          mixed = 1'b1;
       end
     end
+
+    // A mixed word does not tell the candidates apart, so none is chosen yet
+    if (mixed && lt_mixed_words[v] < 4) begin
+      if (verbose)
+        $display("NOTE lane %0d word at cycle %0d mixes old and new coefficients", v, c);
+      lt_mixed_words[v]++;
+      return 1'b1;
+    end
     return 1'b0;
+  endfunction
+
+  // Name the one-step change of the coefficients that explains a detector
+  // word the model could not, to say what the design did
+  function automatic void diagnose(input int v, input int c, input int observed [SAMPLES]);
+    int coef [SLOTS][TAPS];
+    int step;
+    int candidates;
+    bit match;
+    fir_prepare(v, c);
+    candidates = 0;
+    for (int k = 0; k <= lt_hi - lt_lo; k++)
+      candidates += lt_alive[k] && (lt_lo + k + SNAP_DEPTH <= c);
+    for (int code = 0; code < loop_729; code++) begin
+      step = code;
+      for (int s = 0; s < slots_n; s++)
+        for (int t = 0; t < taps_n; t++) begin
+          coef[s][t] = r_coef[v][s][t] + (step % 3) - 1;
+          step = step / 3;
+        end
+      match = 1'b1;
+      for (int i = 0; i < samples_n && match; i++)
+        if (fir_sample(i, coef) != observed[i])
+          match = 1'b0;
+      if (match) begin
+        $display("NOTE lane %0d word at cycle %0d fits coefficients (%0d %0d %0d) (%0d %0d %0d); model (%0d %0d %0d) (%0d %0d %0d), %0d snapshot starts alive, mode %0d, pending %0d",
+                 v, c, coef[0][0], coef[0][1], coef[0][2], coef[1][0], coef[1][1], coef[1][2],
+                 r_coef[v][0][0], r_coef[v][0][1], r_coef[v][0][2], r_coef[v][1][0], r_coef[v][1][1],
+                 r_coef[v][1][2], candidates, lt_mode, lt_pending[v]);
+        return;
+      end
+    end
+    $display("NOTE lane %0d word at cycle %0d fits no one-step change of the coefficients", v, c);
+  endfunction
+
+  function automatic void show_candidates(input int v, input int c);
+    int coef [SLOTS][TAPS];
+    int shown;
+    shown = 0;
+    for (int k = 0; k <= lt_hi - lt_lo && shown < 4; k++)
+      if (lt_alive[k] && lt_lo + k + SNAP_DEPTH <= c) begin
+        candidate(v, lt_lo + k, 0, coef);
+        $display("NOTE   start %0d gives (%0d %0d %0d) (%0d %0d %0d)", lt_lo + k,
+                 coef[0][0], coef[0][1], coef[0][2], coef[1][0], coef[1][1], coef[1][2]);
+        shown++;
+      end
   endfunction
 
   // Called some cycles after a read of STATUS showed a completed update
   function automatic void finish_update();
     int coef [SLOTS][TAPS];
     for (int v = 0; v < lanes_n; v++) begin
-      if (lt_target_set[v])
+      if (lt_pending[v] && lt_mixed_words[v] > 0)
         fail($sformatf("lane %0d: coefficient change left half done", v));
       if (lt_pending[v]) begin
         prune(v, r_coef[v], cycle);
@@ -931,55 +996,36 @@ module xtc_tb;
   function automatic void lms_record(input int v, input int c, input int observed [SAMPLES]);
     int  hc;
     int  hp;
-    int  a;
     int  j;
-    int  cc;
     int  sum;
     int  edge_term;
-    int  term;
     bit  err [ERR_BITS];
-    int  slot_sum [SLOTS][TAPS];
-    int  slot_edge [SLOTS];
 
     hc = hx(c);
+    hp = hx(c - 1);
     for (int e = 0; e < err_n; e++)
       err[e] = error_sign(observed[2*e], h_dec[v][hc][4*e +: 2], r_levels);
 
-    for (int s = 0; s < slots_n; s++) begin
-      a = int'(r_src[v][s]);
-      slot_edge[s] = 0;
+    // Totals for every source lane, since a select may change before a pass
+    for (int a = 0; a < lanes_n; a++) begin
       for (int t = 0; t < taps_n; t++) begin
         sum = 0;
-        if (h_valid[v][hc]) begin
+        edge_term = 0;
+        if (h_valid[v][hc] && a != v) begin
           for (int e = 0; e < err_n; e++) begin
-            j  = 2*e - (t - 1);
-            cc = c;
+            j = 2*e - (t - 1);
             if (j < 0) begin
-              j  = j + SAMPLES;
-              cc = c - 1;
+              if (h_valid[a][hp])
+                edge_term += (err[e] == h_dec[a][hp][2*(j + SAMPLES) + 1]) ? 1 : -1;
+            end else if (h_valid[a][hc]) begin
+              sum += (err[e] == h_dec[a][hc][2*j + 1]) ? 1 : -1;
             end
-            hp = hx(cc);
-            if (!h_valid[a][hp])
-              continue;
-            term = (err[e] == h_dec[a][hp][2*j + 1]) ? 1 : -1;
-            if (cc != c)
-              slot_edge[s] += term;
-            else
-              sum += term;
           end
         end
-        slot_sum[s][t] = sum;
+        lms_total[v][a][t][c % LMS_HIST] = lms_total[v][a][t][(c - 1) % LMS_HIST] + sum + edge_term;
+        lms_edge[v][a][t][c % LMS_HIST]  = edge_term;
       end
     end
-
-    for (int s = 0; s < slots_n; s++)
-      for (int t = 0; t < taps_n; t++) begin
-        edge_term = (t == TAPS - 1) ? slot_edge[s] : 0;
-        lms_total[v][s][t][c % LMS_HIST] = lms_total[v][s][t][(c - 1) % LMS_HIST]
-                                         + slot_sum[s][t] + edge_term;
-        if (t == TAPS - 1)
-          lms_edge[v][s][c % LMS_HIST] = edge_term;
-      end
   endfunction
 
   // ==========================================================================
@@ -1028,11 +1074,10 @@ module xtc_tb;
     if (lt_mode == LT_GRACE && j > lt_grace_end) begin
       lt_mode = LT_IDLE;
       for (int v = 0; v < lanes_n; v++) begin
-        if (lt_target_set[v])
+        if (lt_pending[v] && lt_mixed_words[v] > 0)
           fail($sformatf("lane %0d: coefficient change left half done at freeze", v));
         lt_pending[v] = 1'b0;
-        lt_target_set[v] = 1'b0;
-      end
+        end
     end
 
     for (int v = 0; v < lanes_n; v++) begin
@@ -1052,6 +1097,10 @@ module xtc_tb;
           explained = !reset_zero && !$isunknown(obs) && try_transition(v, c, observed);
           if (!explained) begin
             mismatch_lane[v]++;
+            if (mismatch_lane[v] == 1) begin
+              diagnose(v, c, observed);
+              show_candidates(v, c);
+            end
             if (mismatch_lane[v] <= 3)
               fail($sformatf("lane %0d det of word at cycle %0d: sample %0d is %0d, model %0d (valid %0d, word %0d)",
                              v, c, first_bad, observed[first_bad], expected[first_bad],
@@ -1121,6 +1170,9 @@ module xtc_tb;
       handshakes_in_reset++;
       fail("AXI handshake accepted while a reset is asserted");
     end
+    if (checking && axi_low_prev && !axi_aresetn && (bvalid !== 1'b0 || rvalid !== 1'b0 ||
+        awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0))
+      fail("AXI ready or valid output high during an AXI reset");
     if (checking && axi_aresetn && !axi_busy_reset &&
         ($isunknown({awready, wready, arready, bvalid, rvalid})))
       fail("AXI control output unknown");
@@ -1262,8 +1314,6 @@ module xtc_tb;
       s = (int'(addr - ADDR_COEF) / 4) % 2;
       return (r_freeze && slot_on(v, s)) ? RESP_OKAY : RESP_SLVERR;
     end
-    if (addr == ADDR_ID || addr == ADDR_STATUS || addr == ADDR_RUNNING || is_ebstat(addr))
-      return 2'bxx;
     return RESP_OKAY;
   endfunction
 
@@ -1276,19 +1326,20 @@ module xtc_tb;
   endfunction
 
   // Blank the detector check of the lanes that a write can disturb
-  function automatic void blank_lanes(input logic [11:0] addr, input logic [31:0] data, input int through);
+  function automatic void blank_lanes(input logic [11:0] addr, input bit trim_change, input int from,
+                                      input int through);
     int v;
     if (is_coef(addr)) begin
       v = int'(addr - ADDR_COEF) / 8;
-      blank_from[v] = cycle;
+      blank_from[v] = from;
       blank_until[v] = through;
     end else if (is_sel(addr)) begin
       v = int'(addr - ADDR_SEL) / 4;
-      blank_from[v] = cycle;
+      blank_from[v] = from;
       blank_until[v] = through;
-    end else if (addr == ADDR_TRIM && data[7:0] != r_trim) begin
+    end else if (trim_change) begin
       for (v = 0; v < lanes_n; v++) begin
-        blank_from[v] = cycle;
+        blank_from[v] = from;
         blank_until[v] = through;
       end
     end
@@ -1352,8 +1403,12 @@ module xtc_tb;
                               output logic [1:0] resp, output int acc_cycle, output int resp_cycle,
                               output bit aborted);
     logic [1:0] expected;
+    bit         trim_change;
+    int         issued;
     expected = expected_write_resp(addr);
-    blank_lanes(addr, data, NEVER);
+    trim_change = addr == ADDR_TRIM && strb[0] && data[7:0] != r_trim;
+    issued = cycle;
+    blank_lanes(addr, trim_change, issued, NEVER);
     axi_write_raw(addr, data, strb, resp, acc_cycle, resp_cycle, aborted);
     if (!aborted) begin
       if (expected !== 2'bxx && resp !== expected)
@@ -1362,7 +1417,7 @@ module xtc_tb;
         apply_write(addr, data, strb, acc_cycle, resp_cycle);
       axi_acc_latency = resp_cycle - acc_cycle;
     end
-    blank_lanes(addr, data, (addr == ADDR_TRIM ? TRIM_TAIL : BLANK_TAIL) + (aborted ? cycle : resp_cycle));
+    blank_lanes(addr, trim_change, issued, (trim_change ? TRIM_TAIL : BLANK_TAIL) + (aborted ? cycle : resp_cycle));
   endtask
 
   // Status fields must equal the model at some cycle of the read's flight
@@ -1464,11 +1519,13 @@ module xtc_tb;
         return;
       if (lt_pending[v]) begin
         for (int k = 0; k <= lt_hi - lt_lo; k++)
-          if (lt_alive[k] && lt_lo + k + SNAP_DEPTH <= resp_cycle) begin
-            candidate(v, lt_lo + k, coef);
-            if (data === coef_image(v, s, coef))
-              return;
-          end
+          if (lt_alive[k] && lt_lo + k + SNAP_DEPTH <= resp_cycle)
+            for (int variant = 0; variant < loop_4; variant++)
+              if (variant_allowed(v, variant)) begin
+                candidate(v, lt_lo + k, variant, coef);
+                if (data === coef_image(v, s, coef))
+                  return;
+              end
       end
       fail($sformatf("COEF_%0d_%0d reads 0x%08h during adaptation, model 0x%08h",
                      v, s, data, coef_image(v, s, r_coef[v])));
@@ -1514,9 +1571,21 @@ module xtc_tb;
             check_read(req_addr, rsp_data, rsp_resp, rsp_acc, rsp_cycle);
         end
       endcase
+      last_acc = rsp_acc;
       req_done = 1'b1;
     end
   end
+
+  // A transfer held through a reset is accepted within 4 axi_clk cycles of the pin
+  int last_acc;
+  int release_cycle;
+
+  task automatic check_prompt(input string what);
+    wait (!req_busy);
+    if (last_acc - release_cycle > 8 + 2)
+      fail($sformatf("access held through the %s accepted %0d cycles after its pin rose",
+                     what, last_acc - release_cycle));
+  endtask
 
   task automatic axi_request(input int kind, input logic [11:0] addr, input logic [31:0] data,
                              input logic [3:0] strb, input bit check);
@@ -1855,6 +1924,8 @@ module xtc_tb;
     for (int k = 0; k < count; k++) begin
       wait_cycles(1);
       value = residual(v);
+      if (verbose && value > noise_amp)
+        note($sformatf("lane %0d residual %0d in the word at cycle %0d", v, value, cycle - 3));
       if (value > worst)
         worst = value;
     end
@@ -1960,6 +2031,9 @@ module xtc_tb;
     logic [31:0] data;
     watchdog_cycles = 5000;
     noise_amp = 1;
+
+    // Outer level lowered so that no crosstalk sum saturates a sample
+    chan_outer = 80;
     set_aligned_phases();
     set_phase(2, -0.005);
     set_phase(3, 0.005);
@@ -2245,14 +2319,15 @@ module xtc_tb;
         fail($sformatf("COEF_%0d_0 reads 0x%08h after its select changed", v, data));
     end
 
-    // The cleared slots stay at zero to the end of the update
+    // A cleared slot holds zero, or one step from zero when its pass came later
     target = lt_updates + 1;
     while (lt_updates < target && cycle < 11000)
       wait_cycles(1);
     for (int v = 0; v < lanes_n; v++) begin
-      csr_read(ADDR_COEF + 12'(8 * v), data, 1'b0);
-      if (data !== 32'h0)
-        fail($sformatf("COEF_%0d_0 reads 0x%08h at the end of the update", v, data));
+      csr_read(ADDR_COEF + 12'(8 * v), data);
+      for (int t = 0; t < taps_n; t++)
+        if (int'($signed(data[8*t +: 8])) > 1 || int'($signed(data[8*t +: 8])) < -1)
+          fail($sformatf("COEF_%0d_0 reads 0x%08h at the end of the update", v, data));
     end
 
     // Freeze in the middle of a pass, then a coefficient write that must stay
@@ -2298,7 +2373,8 @@ module xtc_tb;
     wait_cycles(20);
     safe_point();
     set_core_reset(1'b1);
-    wait (!req_busy);
+    release_cycle = cycle;
+    check_prompt("core reset");
     csr_check(ADDR_LEVELS);
     read_back_all();
     wait_running(8'hFF);
@@ -2314,7 +2390,8 @@ module xtc_tb;
     wait_cycles(20);
     safe_point();
     set_core_reset(1'b1);
-    wait (!req_busy);
+    release_cycle = cycle;
+    check_prompt("core reset");
     read_back_all();
 
     // A core reset alone in traffic, released at every write-pointer value
@@ -2354,7 +2431,8 @@ module xtc_tb;
     wait_cycles(20);
     safe_point();
     set_axi_reset(1'b1);
-    wait (!req_busy);
+    release_cycle = cycle;
+    check_prompt("AXI reset");
     read_back_all();
 
     // A write presented through an AXI reset
@@ -2367,7 +2445,8 @@ module xtc_tb;
     wait_cycles(20);
     safe_point();
     set_axi_reset(1'b1);
-    wait (!req_busy);
+    release_cycle = cycle;
+    check_prompt("AXI reset");
     csr_check(ADDR_LEVELS);
 
     // A lane reset does not stop the port
@@ -2623,7 +2702,6 @@ module xtc_tb;
     int det;
     int ptr;
     int trim_reg;
-    int trim_prev;
     int read_ptr;
     int d;
     int edges;
@@ -2693,12 +2771,10 @@ module xtc_tb;
       ptr = 0;
       run = 1'b0;
       trim_reg = 0;
-      trim_prev = 0;
       edges = 0;
       while (edges < 256 && file_ebuf[edges] !== '1) begin
-        read_step(ptr, run, trim_reg, trim_prev, int'(file_ebuf[edges][2:0]), file_ebuf[edges][4],
-                  read, read_ptr, d, slip);
-        trim_reg = int'(file_ebuf[edges][3]);
+        read_step(ptr, run, trim_reg, int'(file_ebuf[edges][3]), int'(file_ebuf[edges][2:0]),
+                  file_ebuf[edges][4], read, read_ptr, d, slip);
         if (read != file_ebuf[edges][12] || (read && read_ptr != int'(file_ebuf[edges][15:13])) ||
             slip != file_ebuf[edges][20] || run != file_ebuf[edges][19] || d != int'(file_ebuf[edges][18:16])) begin
           bad++;
@@ -2828,6 +2904,7 @@ module xtc_tb;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed_arg))
       seed = seed_arg;
+    verbose = $test$plusargs("verbose");
     if ($value$plusargs("period_ns=%f", requested))
       period_ns = requested;
 
@@ -2849,7 +2926,6 @@ module xtc_tb;
       rptr[n]         = 0;
       running[n]      = 1'b0;
       trim_q[n]       = 0;
-      trim_seen[n]    = 0;
       slip_count[n]   = 0;
       last_slip[n]    = -NEVER;
       blank_from[n]   = NEVER;
@@ -2866,6 +2942,7 @@ module xtc_tb;
     end
     reset_registers();
     reset_latency();
+    init_done = 1'b1;
 
     fork
       begin : watchdog
