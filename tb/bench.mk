@@ -62,7 +62,7 @@ define tb_sim_runs
 	    log=$(TB_DIR)/sim_$(1)$$start.$$run.log; \
 	    begin=$$(date +%s.%N); \
 	    $(call SIM_RUN,$(TB_DIR)/bench.f,xtc_tb,$(TB_SEED)) $(if $(filter random,$(1)),$(call SIM_RANDOM,$$start,xtc_top)) \
-	      +test=$$run +period_ns=$(TB_PERIOD) > $$log 2>&1 || true; \
+	      +test=$$run +period_ns=$(TB_PERIOD) > $$log 2> $$log.err || true; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
 	    $(call tb_verdict,$$log); \
 	    printf '%-14s %-8s %-4s %7.1f s\n' $$run '$(1)'$$start $$verdict $$seconds; \

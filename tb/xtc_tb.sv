@@ -146,6 +146,8 @@ module xtc_tb;
   // ==========================================================================
   // Result counters
   // ==========================================================================
+  int  cycle         = 0;
+  int  watchdog_cycles = 20000;
   int  errors        = 0;
   int  words_checked = 0;
   int  words_blanked = 0;
@@ -172,7 +174,6 @@ module xtc_tb;
   // core_clk and axi_clk come from one loop on a quarter-period grid, so axi_clk
   // is exactly twice the period and edge aligned. The odd quarters are the
   // bench's own sample and drive points, away from every core_clk edge.
-  int   cycle = 0;
   event axi_drive_ev;
   event axi_sample_ev;
   event core_check_ev;
@@ -421,10 +422,8 @@ module xtc_tb;
   int         slip_count [LANES];
   int         last_slip  [LANES];
   bit         d_seen     [LANES][EB_DEPTH];
-  int         start_ws   [LANES];
   int         release_ws [LANES];
   bit         lane_was_reset [LANES];
-  bit         running_before [LANES];
 
   // One core_clk edge of a buffer's read side. The distance is taken before
   // the read and a start needs it exactly equal to 1 + trim. At the edge that
@@ -536,9 +535,6 @@ module xtc_tb;
         slip_count[n]++;
         last_slip[n] = cycle;
       end
-      if (read && !running_before[n])
-        start_ws[n] = ws;
-      running_before[n] = running[n];
 
       if (read) begin
         word = ent_word[n][read_ptr];
@@ -1045,7 +1041,6 @@ module xtc_tb;
   // Replayed stream expectations
   bit           replay_check = 1'b0;
   logic [383:0] replay_det [0:1023];
-  bit           replay_hold [LANES];
   int           replay_compared = 0;
   int           replay_from = NEVER;
 
@@ -1555,6 +1550,8 @@ module xtc_tb;
   int          rsp_acc;
   int          rsp_cycle;
   bit          rsp_aborted;
+  int          last_acc;
+  int          release_cycle;
 
   initial begin : register_server
     forever begin
@@ -1577,8 +1574,6 @@ module xtc_tb;
   end
 
   // A transfer held through a reset is accepted within 4 axi_clk cycles of the pin
-  int last_acc;
-  int release_cycle;
 
   task automatic check_prompt(input string what);
     wait (!req_busy);
@@ -1726,7 +1721,6 @@ module xtc_tb;
   // Adaptation
   // ==========================================================================
   bit poll_run   = 1'b0;
-  bit poll_pause = 1'b0;
   bit poll_done  = 1'b1;
 
   task automatic poll_status();
@@ -1740,11 +1734,6 @@ module xtc_tb;
     poll_done = 1'b0;
     previous_acc = cycle;
     while (poll_run) begin
-      if (poll_pause) begin
-        wait_cycles(4);
-        previous_acc = cycle;
-        continue;
-      end
       axi_request(REQ_RAW_READ, ADDR_STATUS, '0, '0, 1'b0);
       data       = rsp_data;
       resp       = rsp_resp;
@@ -1762,8 +1751,6 @@ module xtc_tb;
         end else if (seen != 16'(lt_updates_seen)) begin
           fail($sformatf("STATUS UPDATES jumped from %0d to %0d", lt_updates_seen, seen));
         end
-        if (lt_mode == LT_ADAPT && lt_updates_seen == lt_updates && !data[0] && cycle > previous_acc + 300)
-          ;
       end else if (!aborted) begin
         fail("STATUS read failed during adaptation");
       end
@@ -2489,6 +2476,7 @@ module xtc_tb;
     power_on();
     configure_from_channel(1);
     wait_cycles(20);
+    note($sformatf("a register write takes %0d core_clk cycles from acceptance to response", axi_acc_latency));
 
     for (int kind = 0; kind < loop_4; kind++) begin
       for (int k = 0; k < loop_6; k++) begin
@@ -2880,7 +2868,6 @@ module xtc_tb;
   // ==========================================================================
   // Main
   // ==========================================================================
-  int watchdog_cycles = 20000;
 
   task automatic finish_run();
     if (finished)
@@ -2932,7 +2919,6 @@ module xtc_tb;
       blank_until[n]  = NEVER;
       blank_zero_words[n] = 0;
       mismatch_lane[n] = 0;
-      replay_hold[n]  = 1'b0;
       for (int s = 0; s < slots_n; s++) begin
         chan_on[n][s]  = 1'b0;
         chan_src[n][s] = 0;
