@@ -2467,6 +2467,7 @@ module xtc_tb;
     int          acc_cycle;
     int          resp_cycle;
     int          assert_cycle;
+    int          acts_cycle;
     bit          aborted;
     bit          done;
     watchdog_cycles = 9000;
@@ -2517,9 +2518,19 @@ module xtc_tb;
         wait (done);
 
         // What the write left behind
+        if (verbose)
+          note($sformatf("%s reset at cycle %0d, write accepted at %0d, response %0d at %0d%s", kinds[kind],
+                         assert_cycle, acc_cycle, resp, resp_cycle, aborted ? ", dropped" : ""));
         if (kinds[kind] == "core" || kinds[kind] == "all") begin
+          // A response after the reset reached the core registers is an error
+          // response; one AXI cycle is allowed for the registered response
+          acts_cycle = assert_cycle;
+          while (acts_cycle < cycle && !h_crst[hx(acts_cycle)])
+            acts_cycle++;
           if (!aborted && resp !== RESP_OKAY && resp !== RESP_SLVERR)
             fail($sformatf("write through a %s reset: response %0d", kinds[kind], resp));
+          if (!aborted && acc_cycle < acts_cycle && resp_cycle > acts_cycle + 2 && resp !== RESP_SLVERR)
+            fail($sformatf("write in flight through a %s reset answered %0d, not SLVERR", kinds[kind], resp));
           if (aborted && kinds[kind] == "core")
             fail("write through a core reset got no response");
           if (!aborted && acc_cycle > assert_cycle + 2 && resp === RESP_OKAY)
