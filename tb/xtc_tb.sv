@@ -55,7 +55,7 @@ module xtc_tb;
   wire          rvalid;
   logic         rready  = 1'b0;
 
-  // Scan is held off; scan_clk idles
+  // Scan held off, scan_clk idle
   logic         scan_clk  = 1'b0;
   logic         scan_mode = 1'b0;
   logic         scan_en   = 1'b0;
@@ -795,7 +795,7 @@ module xtc_tb;
 
   // A slot whose select changed during this update holds zero if the change
   // met its pass, and steps from zero with the new source if it came before
-  // the pass; bit s of the variant picks the second reading for slot s.
+  // the pass. Bit s of the variant picks the second reading for slot s.
   function automatic bit variant_allowed(input int v, input int variant);
     for (int s = 0; s < slots_n; s++)
       if (variant[s] && !lt_forced[v][s])
