@@ -2101,6 +2101,7 @@ module xtc_tb;
 
   task automatic run_slip();
     int visited;
+    int slow_slips;
     watchdog_cycles = 6000;
     noise_amp = 2;
     set_aligned_phases();
@@ -2125,17 +2126,19 @@ module xtc_tb;
     if (visited != EB_DEPTH || slip_count[5] < 3 || slip_count[6] < 3)
       fail("slip run did not force every distance and several slips");
 
-    // With trim 1 the window moves to 1..3
-    csr_write(ADDR_TRIM, 32'h20);
+    // With trim 1 the window moves to 1..3, so the slow lane slips at 0
+    csr_write(ADDR_TRIM, 32'h60);
     for (int d = 0; d < depth_n; d++)
       d_seen[5][d] = 1'b0;
+    slow_slips = slip_count[6];
     slip_phase(5);
     visited = 0;
     for (int d = 0; d < depth_n; d++)
       visited += d_seen[5][d];
-    note($sformatf("trim 1: lane 5 slipped %0d times in all, saw %0d distances", slip_count[5], visited));
-    if (visited != EB_DEPTH)
-      fail("slip run with trim 1 did not force every distance");
+    note($sformatf("trim 1: lane 5 slipped %0d times in all and saw %0d distances, lane 6 slipped %0d more times",
+                   slip_count[5], visited, slip_count[6] - slow_slips));
+    if (visited != EB_DEPTH || slip_count[6] - slow_slips < 2)
+      fail("slip run with trim 1 did not force every distance and slips at both window edges");
     for (int n = 0; n < lanes_n; n++)
       if (n != 5 && n != 6 && slip_count[n] != 0)
         fail($sformatf("lane %0d slipped at the nominal frequency", n));
