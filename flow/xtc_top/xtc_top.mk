@@ -1,5 +1,5 @@
 # ============================================================================
-# xtc_top.mk : top level from RTL to placement
+# xtc_top.mk : top level from RTL to GDS and sign-off
 # ============================================================================
 TOP_BUILD      := $(BUILD)/xtc_top
 TOP_THREADS    ?= 4
@@ -16,12 +16,14 @@ TOP_SCRIPTS    := flow/common/session.tcl $(PNR_HOOKS) flow/xtc_top/design.tcl f
 LANE_VIEWS     ?= $(BUILD)/xtc_lane/views
 LANE_LEF       ?= $(LANE_VIEWS)/xtc_lane.lef
 LANE_LIB       ?= $(wildcard $(LANE_VIEWS)/xtc_lane_SS.lib)
+LANE_LIB_FF    ?= $(wildcard $(LANE_VIEWS)/xtc_lane_FF.lib)
+LANE_GDS       ?= $(BUILD)/xtc_lane/final.gds
 SRAM_LEF       := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
 SRAM_LIB       := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 
 TOP_VIEWER      = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: top-synth top-floorplan top-place top-early
+.PHONY: top-synth top-floorplan top-place top-early top-cts top-route top-final top-signoff top-congestion
 
 # Every stage of this level runs on its own thread count and reads the same
 # views, so the settings go to each of its files.
@@ -85,3 +87,93 @@ top-place: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.png
 # The constraints and taps are judged on the placed DEF in every mode
 top-early: $(TOP_BUILD)/place.def
 	signoff run signoff/xtc_top.toml --early $<
+
+# ----------------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------------
+# The stages from the clock tree on time both corners with the lane's slow
+# and fast views, and take the top's own hook file.
+TOP_LATER_HOOKS := tools/xtc_top_hooks.tcl
+TOP_LATER       := $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_LATER_HOOKS) flow/xtc_top/timing.tcl \
+                   flow/xtc_top/clocks.tcl flow/xtc_top/summary.tcl
+TOP_LATER_STAGES := cts grt route final
+
+$(TOP_LATER_STAGES:%=$(TOP_BUILD)/%.odb): private PNR_HOOKS := $(TOP_LATER_HOOKS)
+
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb $(TOP_LATER) flow/xtc_top/cts.tcl FORCE
+	@$(STAMP) $(LANE_LIB) $(LANE_LIB_FF)
+
+$(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def &: $(TOP_BUILD)/cts.stamp
+	$(call layout,flow/xtc_top/cts.tcl,$(TOP_BUILD)/logs/cts.log)
+	@grep -E "^cts: " $(TOP_BUILD)/logs/cts.log | grep -v "clocked beside"
+
+top-cts: $(TOP_BUILD)/cts.odb
+
+# ----------------------------------------------------------------------------
+# Global route and repair
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.odb $(TOP_LATER) flow/xtc_top/grt.tcl FORCE
+	@$(STAMP)
+
+$(TOP_BUILD)/grt.odb $(TOP_BUILD)/grt.def &: $(TOP_BUILD)/grt.stamp
+	$(call layout,flow/xtc_top/grt.tcl,$(TOP_BUILD)/logs/grt.log)
+	@grep -E "^grt: |GRT-0096|overflow" $(TOP_BUILD)/logs/grt.log | tail -40
+
+# Demand over the top from the route guides, with the tracks' pitches
+top-congestion: $(TOP_BUILD)/grt.odb flow/common/congestion_map.py
+	$(PYTHON) flow/common/congestion_map.py --guides $(TOP_BUILD)/reports/grt.guide \
+	    --pitch M2=0.036 M3=0.036 M4=0.048 M5=0.048 M6=0.064 M7=0.064 \
+	    --png $(TOP_BUILD)/reports/grt_congestion.png
+
+# ----------------------------------------------------------------------------
+# Fill and detailed route
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.odb $(TOP_SCRIPTS) $(TOP_LATER_HOOKS) flow/xtc_top/route.tcl FORCE
+	@$(STAMP)
+
+$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.def &: $(TOP_BUILD)/route.stamp
+	$(call layout,flow/xtc_top/route.tcl,$(TOP_BUILD)/logs/route.log)
+	@grep -E "DRT-0199|violations" $(TOP_BUILD)/logs/route.log | tail -3
+
+top-route: $(TOP_BUILD)/route.odb
+
+# ----------------------------------------------------------------------------
+# Final database, extracted timing, GDS and picture
+# ----------------------------------------------------------------------------
+# The merged GDS takes the kit's cells, the lane's own GDS and the SRAMs as
+# the kit ships them, an abstract with no layout of its own, which stays an
+# empty cell.
+TOP_FLAVOURS  := R L SL
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb $(TOP_LATER) flow/xtc_top/final.tcl FORCE
+	@$(STAMP)
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/final.stamp
+	$(call layout,flow/xtc_top/final.tcl,$(TOP_BUILD)/logs/final.log)
+	@grep -E "^final: " $(TOP_BUILD)/logs/final.log
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(LANE_GDS) flow/xtc_top/gds_merge.py
+	$(LAYOUT_PYTHON) flow/xtc_top/gds_merge.py --lyt $(shell tclsh flow/common/libs.tcl LYT) \
+	    --lef $(shell tclsh flow/common/libs.tcl LEF "$(TOP_FLAVOURS)") $(SRAM_LEF) $(LANE_LEF) \
+	    --gds $(shell tclsh flow/common/libs.tcl GDS "$(TOP_FLAVOURS)") $(LANE_GDS) \
+	    --empty $(notdir $(basename $(SRAM_LEF))) \
+	    --def $< --out $@ > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	@cat $(TOP_BUILD)/logs/gds.log
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/xtc_top/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1200 $(TOP_VIEWER) flow/xtc_top/image.tcl \
+	    > $(TOP_BUILD)/logs/image_final.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/image_final.log; exit 1; }
+
+top-final: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# One whole sign-off run at a time on the machine: the run waits while
+# another one without --only or --early is going.
+top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/synth.v
+	@while pgrep -af 'signoff[ ]run' | grep -v -e '--only' -e '--early' | grep -q .; do \
+	  echo "top-signoff: another whole sign-off run is going, waiting"; sleep 60; \
+	done
+	signoff run signoff/xtc_top.toml
