@@ -29,3 +29,11 @@ CHECK_SIM_GATES := -nospecify
 define check_cell_models
 $(CHECK_MODEL_TOOL) models $(foreach lib,$(2),--lib $(lib)) -o $(1) > $(1).log 2>&1 || { cat $(1).log; exit 1; }
 endef
+
+# ----------------------------------------------------------------------------
+# Testbench runs in the simulator
+# ----------------------------------------------------------------------------
+# $(call SIM_RUN,FILE_LIST,TOP,SEED) compiles and runs the bench in four states;
+# $(call SIM_RANDOM,SEED,MODULE) starts MODULE's registers from random values.
+SIM_RUN    = $(CHECK_SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps --build-threads 3 --cache $(BUILD)/tb/poppy
+SIM_RANDOM = --two-state=random:$(1) --two-state-module $(2)
