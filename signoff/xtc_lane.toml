@@ -112,3 +112,11 @@ reason = "three-bit Gray write pointer into a two-register synchronizer on core_
 scheme = "qualified"
 from   = ["u_ebuf.g_entry*"]
 reason = "buffer entries are read only after the synchronized write pointer shows them written"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["level_in[7]", "level_in[15]"]
+reason = "the LEVELS fields are a byte each for byte writes, and the slicer reads only their 7-bit magnitudes"
