@@ -1,9 +1,9 @@
 # ============================================================================
 # cts.tcl : lane clock trees, port budgets behind them, timing repair
 # ============================================================================
-# SLVT joins the flavours from here on. The crossbar ports' registers need
-# it: their budgets leave less than the on-chip variation of a 230 ps tree
-# takes from a path timed against the mean arrival.
+# SLVT joins the flavours from here on, for repair on the crossbar port
+# paths. Their budgets leave little beyond what on-chip variation on a
+# 230 ps tree takes from a path timed against the mean arrival.
 set kit_flavours {R L SL}
 source flow/common/session.tcl
 
@@ -54,41 +54,33 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
     {*}[hook_options clock_tree]
 
 # ----------------------------------------------------------------------------
-# Delay stages at the roots
+# core_clk held back to the lane tree
 # ----------------------------------------------------------------------------
-# Puts buffers of one kind, each worth about a stage's delay (ps) at SS, one
-# after another behind the driver of a net, at a point (um), until the gap
-# that a script measures at SS falls within half a stage of its aim.
-proc add_delay_stages {net point delay_cell delay_stage gap_script aim} {
-    global kit_row_height
-    lassign $point x y
-    for {set stage 0} {$stage < 6} {incr stage} {
-        estimate_parasitics -placement
-        set gap [uplevel #0 $gap_script]
-        puts [format "cts: %s gap %.1f ps at SS after %d delay stages, aim %.1f ps" $net $gap $stage $aim]
-        if {$gap < $aim + $delay_stage / 2} {
-            return $stage
-        }
-        insert_buffer -net $net -buffer_cell $delay_cell -buffer_name ${net}_delay \
-            -net_name ${net}_delayed -location [list $x [expr {$y + $stage * $kit_row_height}]]
-        detailed_placement
+# In shift mode scan_clk drives both trees, and the port registers of both
+# domains must stay near their common mean arrival. The top also balances
+# its own core_clk registers against this insertion. Buffers at the core_clk
+# pin, each worth about 24 ps at SS, are added one by one until the two
+# means at SS lie within half a stage of each other.
+set core_box    [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set core_pin_x  [ord::dbu_to_microns [expr {([$core_box xMin] + [$core_box xMax]) / 2}]]
+set core_base   [expr {[ord::dbu_to_microns [[$block getCoreArea] yMin]] + 0.5}]
+set delay_cell  BUFx4_ASAP7_75t_L
+set delay_stage 24.0
+
+for {set stage 0} {$stage <= 6} {incr stage} {
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival lane_clk SS] - [mean_arrival core_clk SS]}]
+    puts [format "cts: core_clk %.1f ps ahead of lane_clk at SS after %d delay stages" $gap $stage]
+    if {$gap < $delay_stage / 2} {
+        break
     }
-    error "cts: $net still $gap ps off after $stage delay stages"
+    if {$stage == 6} {
+        error "cts: core_clk still $gap ps ahead after $stage delay stages"
+    }
+    insert_buffer -net core_clk -buffer_cell $delay_cell -buffer_name core_clk_delay \
+        -net_name core_clk_delayed -location [list $core_pin_x [expr {$core_base + $stage * $kit_row_height}]]
+    detailed_placement
 }
-
-proc pin_point {port} {
-    set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
-    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# The core tree is held back to the lane tree's insertion. In shift mode
-# scan_clk drives both, and the port registers of both domains then stay
-# near their common mean arrival. The top also balances its own core_clk
-# registers against this insertion.
-set core_base [expr {[ord::dbu_to_microns [[$block getCoreArea] yMin]] + 0.5}]
-add_delay_stages core_clk [list [lindex [pin_point core_clk] 0] $core_base] BUFx4_ASAP7_75t_L 24.0 \
-    {expr {[mean_arrival lane_clk SS] - [mean_arrival core_clk SS]}} 0.0
 
 # ============================================================================
 # Constraints behind the tree
