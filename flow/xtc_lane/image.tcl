@@ -16,5 +16,5 @@ foreach lef $kit_cell_lefs {
 read_def $::env(IMAGE_DEF)
 
 # Supply straps would hide the cells, so only cells and pins are drawn
-save_image -width 800 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+save_image -width 600 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
     [file normalize $::env(IMAGE_PNG)]
