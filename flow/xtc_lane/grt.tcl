@@ -36,8 +36,9 @@ report_stage grt_routed
 # ============================================================================
 # Repair
 # ============================================================================
-# Repair on the routed wires, with the same margins as after the tree. The
-# touched nets are routed again at the end.
+# Repair on the routed wires aims 5 ps past setup and hold, half the tree
+# stage's setup margin, since less wire is still to come. The touched nets
+# are routed again at the end.
 set setup_margin 5
 set hold_margin  5
 global_route -start_incremental

@@ -2,12 +2,11 @@
 # timing.tcl : lane modes, corners and hold cells behind the tree
 # ============================================================================
 # Sourced by the stages from the clock tree on, once the database is read.
-# Functional mode keeps the
-# corner scenes that read_kit made. Shift mode gets a scene of its own at
-# each corner, so that repair sees the scan inputs and the chains under
-# scan_clk too. Port budgets count from the tree's mean arrival, so a stage
-# defines the scenes, estimates or reads its wires, and only then reads the
-# constraints.
+# Functional mode keeps the corner scenes that read_kit made. Shift mode
+# gets a scene of its own at each corner, so that repair sees the scan
+# inputs and the chains under scan_clk too. Port budgets count from the
+# tree's mean arrival, so a stage defines the scenes, estimates or reads its
+# wires, and only then reads the constraints.
 
 proc define_lane_modes {corners} {
     set_mode func
