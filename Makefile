@@ -51,7 +51,8 @@ ci-early-lane: $(BUILD)/xtc_lane/place.def
 # the placed lane.
 ci-early-top: lane-place-views
 	$(MAKE) --no-print-directory $(BUILD)/xtc_top/synth.v LANE_VIEWS=$(BUILD)/xtc_lane/place_views
-	signoff run signoff/xtc_top.toml --early $(BUILD)/xtc_top/synth.v --out $(BUILD)/ci/early_top
+	signoff run signoff/xtc_top.toml --early $(BUILD)/xtc_top/synth.v -D lane_views=$(BUILD)/xtc_lane/place_views \
+	  --out $(BUILD)/ci/early_top
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -67,6 +67,14 @@ model = ["tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "xtc_lane"
-lef  = "build/xtc_lane/views/xtc_lane.lef"
+lef  = "$lane_views/xtc_lane.lef"
 gds  = "build/xtc_lane/final.gds"
-lib  = { slow = "build/xtc_lane/views/xtc_lane_SS.lib", typical = "build/xtc_lane/views/xtc_lane_TT.lib", fast = "build/xtc_lane/views/xtc_lane_FF.lib" }
+lib  = { slow = "$lane_views/xtc_lane_SS.lib", typical = "$lane_views/xtc_lane_TT.lib", fast = "$lane_views/xtc_lane_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Variables
+# ----------------------------------------------------------------------------
+# The lane's views come from the final lane; CI, which places the lane only,
+# passes -D lane_views=build/xtc_lane/place_views.
+[vars]
+lane_views = "build/xtc_lane/views"
