@@ -600,6 +600,14 @@ module xtc_tb;
     end
   endfunction
 
+  task automatic core_reset_pulse(input int length);
+    safe_point();
+    set_core_reset(1'b0);
+    wait_cycles(length);
+    safe_point();
+    set_core_reset(1'b1);
+  endtask
+
   function automatic real distance(input real a, input real b);
     return (a > b) ? a - b : b - a;
   endfunction
@@ -1153,6 +1161,22 @@ module xtc_tb;
   int handshakes_in_reset = 0;
   int axi_acc_latency = 4;
 
+  // Response channels as sampled before the previous axi_clk edge
+  bit          b_waiting    = 1'b0;
+  bit          r_waiting    = 1'b0;
+  logic [1:0]  b_resp_held;
+  logic [1:0]  r_resp_held;
+  logic [31:0] r_data_held;
+
+  // Address, data and strobes are driven with noise whenever their valid is
+  // low, since the slave may only take them with a handshake
+  int unsigned noise_count = 0;
+
+  function automatic logic [31:0] bus_noise();
+    noise_count++;
+    return hash4(seed, 32'h0000_0A11, noise_count, 0);
+  endfunction
+
   // No handshake may complete while either domain behind the port is in reset
   function automatic void axi_monitor();
     bit core_busy;
@@ -1171,6 +1195,25 @@ module xtc_tb;
     if (checking && axi_aresetn && !axi_busy_reset &&
         ($isunknown({awready, wready, arready, bvalid, rvalid})))
       fail("AXI control output unknown");
+
+    // A response once valid holds, unchanged, until its ready; only an AXI
+    // reset may drop it
+    if (checking && axi_aresetn && !axi_low_prev) begin
+      if (b_waiting && (bvalid !== 1'b1 || bresp !== b_resp_held))
+        fail($sformatf("B response changed before its handshake: valid %0d response %0d, was %0d",
+                       bvalid, bresp, b_resp_held));
+      if (r_waiting && (rvalid !== 1'b1 || rresp !== r_resp_held || rdata !== r_data_held))
+        fail($sformatf("R response changed before its handshake: valid %0d response %0d data 0x%08h, was %0d 0x%08h",
+                       rvalid, rresp, rdata, r_resp_held, r_data_held));
+      if (handshake && (bvalid === 1'b1 || rvalid === 1'b1))
+        fail("AXI transfer accepted while a response waits for its ready");
+    end
+    b_waiting   = bvalid === 1'b1 && !bready;
+    r_waiting   = rvalid === 1'b1 && !rready;
+    b_resp_held = bresp;
+    r_resp_held = rresp;
+    r_data_held = rdata;
+
     core_low_prev = !core_rst_n;
     axi_low_prev  = !axi_aresetn;
   endfunction
@@ -1212,10 +1255,15 @@ module xtc_tb;
         end
       end
       @(axi_drive_ev);
-      if (aw_done)
+      if (aw_done) begin
         awvalid = 1'b0;
-      if (w_done)
+        awaddr  = 12'(bus_noise());
+      end
+      if (w_done) begin
         wvalid = 1'b0;
+        wdata  = bus_noise();
+        wstrb  = 4'(bus_noise());
+      end
       if (aw_done && w_done && acc_cycle == NEVER)
         acc_cycle = cycle;
       if (b_done)
@@ -1262,8 +1310,10 @@ module xtc_tb;
         end
       end
       @(axi_drive_ev);
-      if (ar_done)
+      if (ar_done) begin
         arvalid = 1'b0;
+        araddr  = 12'(bus_noise());
+      end
       if (ar_done && acc_cycle == NEVER)
         acc_cycle = cycle;
       if (r_done)
@@ -1276,6 +1326,105 @@ module xtc_tb;
     end
     arvalid = 1'b0;
     rready  = 1'b0;
+  endtask
+
+  // A write (AW and W) and a read offered in the same cycle, each response
+  // left waiting for hold cycles before its ready rises. A core reset can be
+  // pulsed while the B or the R response waits.
+  localparam int HELD_NO_RESET = 0;
+  localparam int HELD_RESET_B  = 1;
+  localparam int HELD_RESET_R  = 2;
+
+  task automatic axi_offer_held(input bit do_write, input logic [11:0] waddr, input logic [31:0] value,
+                                input bit do_read, input logic [11:0] raddr, input int hold, input int reset_at,
+                                output logic [1:0] b_seen, output logic [1:0] r_seen, output logic [31:0] r_data);
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit b_done;
+    bit r_done;
+    int b_wait;
+    int r_wait;
+    int waited;
+    while (req_busy)
+      @(axi_drive_ev);
+    req_busy = 1'b1;
+    aw_done = !do_write;
+    w_done  = !do_write;
+    b_done  = !do_write;
+    ar_done = !do_read;
+    r_done  = !do_read;
+    b_seen  = 2'bxx;
+    r_seen  = 2'bxx;
+    r_data  = 'x;
+    b_wait  = 0;
+    r_wait  = 0;
+    waited  = 0;
+    @(axi_drive_ev);
+    if (do_write) begin
+      awaddr  = waddr;
+      wdata   = value;
+      wstrb   = 4'hF;
+      awvalid = 1'b1;
+      wvalid  = 1'b1;
+    end
+    if (do_read) begin
+      araddr  = raddr;
+      arvalid = 1'b1;
+    end
+    while (!(b_done && r_done) && waited < 600) begin
+      @(axi_sample_ev);
+      if (awvalid && awready === 1'b1)
+        aw_done = 1'b1;
+      if (wvalid && wready === 1'b1)
+        w_done = 1'b1;
+      if (arvalid && arready === 1'b1)
+        ar_done = 1'b1;
+      if (bready && bvalid === 1'b1) begin
+        b_done = 1'b1;
+        b_seen = bresp;
+      end
+      if (rready && rvalid === 1'b1) begin
+        r_done = 1'b1;
+        r_seen = rresp;
+        r_data = rdata;
+      end
+      if (!b_done && rvalid === 1'b1)
+        fail("read answered before the write offered with it");
+      @(axi_drive_ev);
+      if (aw_done && awvalid) begin
+        awvalid = 1'b0;
+        awaddr  = 12'(bus_noise());
+      end
+      if (w_done && wvalid) begin
+        wvalid = 1'b0;
+        wdata  = bus_noise();
+        wstrb  = 4'(bus_noise());
+      end
+      if (ar_done && arvalid) begin
+        arvalid = 1'b0;
+        araddr  = 12'(bus_noise());
+      end
+      if (bvalid === 1'b1 && !b_done)
+        b_wait++;
+      if (rvalid === 1'b1 && !r_done)
+        r_wait++;
+      bready = !b_done && b_wait > hold;
+      rready = !r_done && r_wait > hold;
+      if ((reset_at == HELD_RESET_B && b_wait == 3 && !b_done) || (reset_at == HELD_RESET_R && r_wait == 3 && !r_done))
+        fork
+          core_reset_pulse(24);
+        join_none
+      waited++;
+    end
+    if (!(b_done && r_done))
+      fail("a held transfer got no response");
+    awvalid = 1'b0;
+    wvalid  = 1'b0;
+    arvalid = 1'b0;
+    bready  = 1'b0;
+    rready  = 1'b0;
+    req_busy = 1'b0;
   endtask
 
   // ==========================================================================
@@ -2345,7 +2494,11 @@ module xtc_tb;
     bit covered [EB_DEPTH];
     int count;
     logic [31:0] data;
-    watchdog_cycles = 8000;
+    logic [31:0] held;
+    logic [31:0] r_data;
+    logic [1:0]  b_seen;
+    logic [1:0]  r_seen;
+    watchdog_cycles = 9000;
     noise_amp = 2;
     set_aligned_phases();
     generic_channel(4);
@@ -2454,6 +2607,41 @@ module xtc_tb;
     set_lane_reset(5, 1'b1);
     csr_check(ADDR_EBSTAT + 12'(4 * 5));
     wait_running(8'hFF, 40);
+    wait_cycles(20);
+    read_back_all();
+
+    // A write and a read of LEVELS offered in one cycle: the write goes first
+    // and the read returns the written value
+    axi_offer_held(1'b1, ADDR_LEVELS, 32'h0000_3A17, 1'b1, ADDR_LEVELS, 6, HELD_NO_RESET, b_seen, r_seen, r_data);
+    if (b_seen !== RESP_OKAY || r_seen !== RESP_OKAY || r_data !== 32'h0000_3A17)
+      fail($sformatf("write and read offered together: responses %0d and %0d, read data 0x%08h",
+                     b_seen, r_seen, r_data));
+    apply_write(ADDR_LEVELS, 32'h0000_3A17, 4'hF, cycle, cycle);
+    csr_check(ADDR_LEVELS);
+
+    // A core reset while the write's response waits: the response already
+    // given stays OKAY, and the read held behind it ends with SLVERR
+    axi_offer_held(1'b1, ADDR_LEVELS, 32'h0000_2B18, 1'b1, ADDR_LEVELS, 10, HELD_RESET_B, b_seen, r_seen, r_data);
+    if (b_seen !== RESP_OKAY)
+      fail($sformatf("write answered before a core reset: response %0d after it", b_seen));
+    if (r_seen !== RESP_SLVERR || r_data !== 32'h0)
+      fail($sformatf("read held through a core reset: response %0d data 0x%08h", r_seen, r_data));
+    wait (core_rst_n);
+    csr_check(ADDR_LEVELS);
+    wait_running(8'hFF, 40);
+
+    // A core reset while a read's response waits: the data read before it
+    // are delivered as they were
+    csr_write(ADDR_LEVELS, 32'h0000_4C1D);
+    held = {16'h0, r_levels};
+    axi_offer_held(1'b0, '0, '0, 1'b1, ADDR_LEVELS, 10, HELD_RESET_R, b_seen, r_seen, r_data);
+    if (r_seen !== RESP_OKAY || r_data !== held)
+      fail($sformatf("read answered before a core reset: response %0d data 0x%08h after it, 0x%08h before",
+                     r_seen, r_data, held));
+    wait (core_rst_n);
+    csr_check(ADDR_LEVELS);
+    wait_running(8'hFF, 40);
+    configure_from_channel(1);
     wait_cycles(20);
     read_back_all();
   endtask
