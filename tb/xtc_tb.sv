@@ -2653,6 +2653,7 @@ module xtc_tb;
     string       kinds [4] = '{"core", "axi", "lane", "all"};
     logic [31:0] value;
     logic [31:0] data;
+    logic [31:0] read_data;
     logic [15:0] old_levels;
     logic [1:0]  resp;
     int          acc_cycle;
@@ -2661,7 +2662,7 @@ module xtc_tb;
     int          acts_cycle;
     bit          aborted;
     bit          done;
-    watchdog_cycles = 9000;
+    watchdog_cycles = 14000;
     noise_amp = 2;
     set_aligned_phases();
     generic_channel(4);
@@ -2670,15 +2671,24 @@ module xtc_tb;
     wait_cycles(20);
     note($sformatf("a register write takes %0d core_clk cycles from acceptance to response", axi_acc_latency));
 
+    // A write, then a read, of LEVELS in flight at each point
     for (int kind = 0; kind < loop_4; kind++) begin
-      for (int k = 0; k < loop_6; k++) begin
+      for (int step = 0; step < 2 * loop_6; step++) begin
+        int k;
+        bit reading;
+        k = step % 6;
+        reading = step >= 6;
         value = 32'h0000_4000 + 32'(kind * 16 + k) + 32'h0100 * k;
         old_levels = r_levels;
         done = 1'b0;
         fork
           begin
-            axi_request(REQ_RAW_WRITE, ADDR_LEVELS, value, 4'hF, 1'b0);
+            if (reading)
+              axi_request(REQ_RAW_READ, ADDR_LEVELS, '0, '0, 1'b0);
+            else
+              axi_request(REQ_RAW_WRITE, ADDR_LEVELS, value, 4'hF, 1'b0);
             resp       = rsp_resp;
+            read_data  = rsp_data;
             acc_cycle  = rsp_acc;
             resp_cycle = rsp_cycle;
             aborted    = rsp_aborted;
@@ -2708,16 +2718,41 @@ module xtc_tb;
             set_lane_reset(n, 1'b1);
         wait (done);
 
-        // What the write left behind
         if (verbose)
-          note($sformatf("%s reset at cycle %0d, write accepted at %0d, response %0d at %0d%s", kinds[kind],
-                         assert_cycle, acc_cycle, resp, resp_cycle, aborted ? ", dropped" : ""));
-        if (kinds[kind] == "core" || kinds[kind] == "all") begin
+          note($sformatf("%s reset at cycle %0d, %s accepted at %0d, response %0d at %0d%s", kinds[kind],
+                         assert_cycle, reading ? "read" : "write", acc_cycle, resp, resp_cycle,
+                         aborted ? ", dropped" : ""));
+        acts_cycle = assert_cycle;
+        while (acts_cycle < cycle && !h_crst[hx(acts_cycle)])
+          acts_cycle++;
+
+        // What the read returned: the old value, or SLVERR and 0 once the
+        // reset has reached the core registers
+        if (reading) begin
+          if (kinds[kind] == "core" || kinds[kind] == "all") begin
+            if (aborted && kinds[kind] == "core")
+              fail("read through a core reset got no response");
+            else if (!aborted && resp === RESP_OKAY && read_data !== {16'h0, old_levels} &&
+                     !(acc_cycle >= assert_cycle && read_data === {16'h0, r_levels}))
+              fail($sformatf("read through a %s reset: OKAY with 0x%08h, 0x%04h before it", kinds[kind],
+                             read_data, old_levels));
+            else if (!aborted && resp === RESP_SLVERR && read_data !== 32'h0)
+              fail($sformatf("read through a %s reset: SLVERR with data 0x%08h", kinds[kind], read_data));
+            else if (!aborted && resp !== RESP_OKAY && resp !== RESP_SLVERR)
+              fail($sformatf("read through a %s reset: response %0d", kinds[kind], resp));
+            else if (!aborted && acc_cycle < acts_cycle && resp_cycle > acts_cycle + 2 && resp !== RESP_SLVERR)
+              fail($sformatf("read in flight through a %s reset answered %0d, not SLVERR", kinds[kind], resp));
+          end else if (!aborted && (resp !== RESP_OKAY || read_data !== {16'h0, old_levels})) begin
+            fail($sformatf("read through a %s reset: response %0d data 0x%08h, 0x%04h before it", kinds[kind],
+                           resp, read_data, old_levels));
+          end else if (aborted && kinds[kind] == "lane") begin
+            fail("read during a lane reset got no response");
+          end
+
+        // What the write left behind
+        end else if (kinds[kind] == "core" || kinds[kind] == "all") begin
           // A response after the reset reached the core registers is an error
           // response; one AXI cycle is allowed for the registered response
-          acts_cycle = assert_cycle;
-          while (acts_cycle < cycle && !h_crst[hx(acts_cycle)])
-            acts_cycle++;
           if (!aborted && resp !== RESP_OKAY && resp !== RESP_SLVERR)
             fail($sformatf("write through a %s reset: response %0d", kinds[kind], resp));
           if (!aborted && acc_cycle < acts_cycle && resp_cycle > acts_cycle + 2 && resp !== RESP_SLVERR)
@@ -2735,6 +2770,8 @@ module xtc_tb;
 
         // An access in the first cycle after the reset
         csr_read(ADDR_LEVELS, data, 1'b0);
+        if (rsp_resp !== RESP_OKAY)
+          fail($sformatf("first read after a %s reset answered %0d", kinds[kind], rsp_resp));
         if (kinds[kind] == "axi") begin
           if (data[15:0] !== old_levels && data[15:0] !== value[15:0])
             fail($sformatf("LEVELS reads 0x%08h after a write cut by an AXI reset", data));
@@ -2746,7 +2783,8 @@ module xtc_tb;
         wait_running(8'hFF, 40);
         wait_cycles(6);
       end
-      note($sformatf("%s reset at its minimum length: six points of a register transfer done", kinds[kind]));
+      note($sformatf("%s reset at its minimum length: six points of a register write and of a read done",
+                     kinds[kind]));
     end
     read_back_all();
   endtask
