@@ -238,6 +238,8 @@ module xtc_tb;
   // Lane clocks and DSP traffic
   // ==========================================================================
   real lane_period    [LANES];
+  int  lane_pause     [LANES];   // periods a forwarded clock stays low
+  int  lane_pause_ptr [LANES];   // write pointer after the last edge before it
   real lane_phase     [LANES];
   bit  lane_rephase   [LANES];
   real lane_nominal   [LANES];
@@ -277,6 +279,10 @@ module xtc_tb;
       lane_count[n] = k - 1;
     end else begin
       t = lane_nominal[n] + lane_period[n];
+      if (lane_pause[n] > 0 && wptr[n] == lane_pause_ptr[n]) begin
+        t = t + lane_pause[n] * lane_period[n];
+        lane_pause[n] = 0;
+      end
     end
     lane_nominal[n] = t;
 
@@ -2251,7 +2257,7 @@ module xtc_tb;
   task automatic run_slip();
     int visited;
     int slow_slips;
-    watchdog_cycles = 6000;
+    watchdog_cycles = 7000;
     noise_amp = 2;
     set_aligned_phases();
     generic_channel(3);
@@ -2291,6 +2297,25 @@ module xtc_tb;
     for (int n = 0; n < lanes_n; n++)
       if (n != 5 && n != 6 && slip_count[n] != 0)
         fail($sformatf("lane %0d slipped at the nominal frequency", n));
+
+    // Lane 2's forwarded clock stops low for eight periods, once after each
+    // write pointer value. With trim 0 the read side takes the entry at
+    // distance 0, which has not been written since the clock stopped, then
+    // slips and restarts when the clock returns.
+    slow_slips = slip_count[2];
+    for (int p = 0; p < depth_n; p++) begin
+      lane_pause_ptr[2] = p;
+      lane_pause[2] = 8;
+      wait (lane_pause[2] == 0);
+      wait_cycles(24);
+      wait_running(8'h04, 40);
+      csr_check(ADDR_SLIP);
+      csr_write(ADDR_SLIP, 32'h0000_0004);
+    end
+    note($sformatf("lane 2 slipped %0d times in eight stops of its forwarded clock", slip_count[2] - slow_slips));
+    if (slip_count[2] - slow_slips != EB_DEPTH)
+      fail("a stop of the forwarded clock did not give exactly one slip");
+    csr_check(ADDR_SLIP);
   endtask
 
   // --------------------------------------------------------------------------
@@ -3138,6 +3163,8 @@ module xtc_tb;
     // Idle pins and a model that starts in reset
     for (int n = 0; n < lanes_n; n++) begin
       lane_period[n]  = period_ns;
+      lane_pause[n]   = 0;
+      lane_pause_ptr[n] = 0;
       lane_phase[n]   = (0.07 + 0.11 * n) * period_ns;
       lane_rephase[n] = 1'b1;
       lane_nominal[n] = START_NS - period_ns;
