@@ -136,6 +136,7 @@ module xtc_tb;
   int loop_3       = 3;
   int loop_4       = 4;
   int loop_6       = 6;
+  int loop_8       = 8;
   int loop_16      = 16;
   int loop_64      = 64;
   int loop_256     = 256;
@@ -3090,10 +3091,60 @@ module xtc_tb;
   // --------------------------------------------------------------------------
   // levels
   // --------------------------------------------------------------------------
+  // Every decision of every lane takes one sign, and exactly 12 of the 24 even
+  // samples of each word lie below their level, most of them by one code and
+  // the rest on the level or just above it. With zero coefficients every pass
+  // then sums to exactly 0 for taps 0 and 1 whatever the aggressor, so that
+  // one wrong error sign in any lane moves a coefficient. Tap 2 takes one term
+  // from the word before, which address 0 leaves out, so it steps by one.
+  function automatic void slicer_stream(input bit negative);
+    int unsigned hash;
+    int          order [ERR_BITS];
+    bit          below [ERR_BITS];
+    int          pick;
+    int          swap;
+    int          delta;
+    logic [1:0]  code;
+    logic [479:0] word;
+    for (int w = 0; w < loop_8; w++) begin
+      for (int n = 0; n < lanes_n; n++) begin
+        // Sample 0 and 11 others, drawn from samples 2 to 46
+        for (int e = 0; e < err_n; e++) begin
+          order[e] = e;
+          below[e] = 1'b0;
+        end
+        below[0] = 1'b1;
+        for (int e = 1; e < 12; e++) begin
+          pick = e + int'(hash4(seed, n, w, 64 + e) % (ERR_BITS - e));
+          swap = order[e];
+          order[e] = order[pick];
+          order[pick] = swap;
+          below[order[e]] = 1'b1;
+        end
+        for (int i = 0; i < samples_n; i++) begin
+          hash = hash4(seed, n, w, 128 + i);
+          code = {negative, hash[0]};
+          if (i % 2 == 1)
+            delta = int'(hash[3:1]) - 3;
+          else if (below[i / 2])
+            delta = (hash[3:1] < 5) ? -1 : -2 - int'(hash[5:4]);
+          else
+            delta = (hash[3:1] < 5) ? 0 : 1 + int'(hash[5:4]);
+          word[384 + 2*i +: 2] = code;
+          word[8*i +: 8] = 8'(level_value(code, chan_inner, chan_outer) + delta);
+        end
+        replay_words[w * LANES + n] = word;
+      end
+    end
+    replay_period = 8;
+  endfunction
+
   task automatic run_levels();
     int worst;
     int value;
-    watchdog_cycles = 6000;
+    logic [31:0] data;
+    logic [31:0] expected;
+    watchdog_cycles = 10000;
     set_aligned_phases();
     chan_inner = 20;
     chan_outer = 70;
@@ -3128,6 +3179,29 @@ module xtc_tb;
     for (int v = 0; v < lanes_n; v++)
       print_coefficients(v);
     read_back_all();
+
+    // Error signs at the level boundaries, negative decisions, then positive
+    for (int sign = 1; sign >= 0; sign--) begin
+      slicer_stream(sign[0]);
+      replay_on = 1'b1;
+      for (int v = 0; v < lanes_n; v++)
+        for (int s = 0; s < slots_n; s++)
+          write_coef(v, s, 0, 0, 0);
+      wait_cycles(20);
+      start_adaptation();
+      adapt_updates(1);
+      stop_adaptation();
+      expected = sign ? 32'h00FF_0000 : 32'h0001_0000;
+      for (int v = 0; v < lanes_n; v++)
+        for (int s = 0; s < slots_n; s++) begin
+          csr_read(ADDR_COEF + 12'(8 * v + 4 * s), data);
+          if (data !== expected)
+            fail($sformatf("COEF_%0d_%0d reads 0x%08h after one update on the %s boundary stream, not 0x%08h",
+                           v, s, data, sign ? "negative" : "positive", expected));
+        end
+    end
+    replay_on = 1'b0;
+    note("error signs at the level boundaries: one update on each sign of the decisions done");
   endtask
 
   // ==========================================================================
