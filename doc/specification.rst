@@ -464,24 +464,26 @@ for lane N, ``scan_in[67:64]`` for the top). The chains are stitched after place
 The outline is about 6:1 with the lanes in one row under the north edge, lane 0 at the west. A south
 strip under the lanes holds each lane's SRAM pair, crossbar select bank, snapshot logic and
 coefficient registers directly below that lane, and the LMS engine, register file and reset logic
-at the centre. All floorplan sizes stand in the table below. They follow from the estimated lane
-cell area of section 9.2 and are corrected from the first synthesis.
+at the centre. All floorplan sizes stand in the table below. The lane size follows from its
+synthesized area at 58% utilization (section 9.2), and the south strip from global routing of the
+top (run R02).
 
-=====================================  ==================  ==========
+=====================================  ==================  ====================================
 Item                                   Size                Basis
-=====================================  ==================  ==========
-Outline                                770 x 128 um        estimate
-Lane partition                         86 x 92 um          estimate
-Channels between lanes                 10 um               plan
-West and east end channels             6 um                plan
-North channel (port buffers)           8 um                plan
-South strip height                     28 um               estimate
+=====================================  ==================  ====================================
+Outline                                772.4 x 138.0 um    lane row, channels and south strip
+Lane partition                         85.968 x 92.880 um  lane area at 58%, top's site grid
+Channels between lanes                 10.368 um           lane pitch 96.336 um
+West and east end channels             6.048 um            site grid
+North channel (port buffers)           8.100 um            port buffers of 865 pins a lane
+South strip height (from the die edge)  36.990 um           routes past the SRAM columns
 SRAM macro (``fakeram7_128x64``)       16.72 x 21.6 um     kit view
-Lane pitch                             96 um               estimate
-=====================================  ==================  ==========
+=====================================  ==================  ====================================
 
-The outline width is 2 x 6 + 8 x 86 + 7 x 10 = 770 um and its height 8 + 92 + 28 = 128 um. Each
-top channel is at most 12 um wide.
+The outline width is 2 x 6.048 + 8 x 85.968 + 7 x 10.368 = 772.416 um and its height
+36.990 + 92.880 + 8.100 = 137.970 um, a ratio of 5.6:1. The plan's 28 um south strip left about
+48,000 tracks of overflow at a test global route across the SRAM columns, where about 1,500 nets
+cross each column, so the strip was widened. Each top channel is at most 12 um wide.
 
 8.2 Pins
 --------
