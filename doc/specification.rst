@@ -476,7 +476,7 @@ Lane partition                         85.968 x 92.880 um  lane area at 58%, top
 Channels between lanes                 10.368 um           lane pitch 96.336 um
 West and east end channels             6.048 um            site grid
 North channel (port buffers)           8.100 um            port buffers of 865 pins a lane
-South strip height (from the die edge)  36.990 um           routes past the SRAM columns
+South strip height, from the die edge  36.990 um           routes past the SRAM columns
 SRAM macro (``fakeram7_128x64``)       16.72 x 21.6 um     kit view
 =====================================  ==================  ====================================
 
