@@ -48,7 +48,10 @@ def main():
         print(f"gds_merge: {len(empty)} cells have no layout: {' '.join(empty[:10])}", file=sys.stderr)
         return 1
 
-    layout.write(args.out)
+    # No time stamps, so that the same layout streams to the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds_merge: {top.name} with {top.child_instances()} instances of "
           f"{len(list(top.each_child_cell()))} cells written to {args.out}")
     return 0
