@@ -107,9 +107,10 @@ Two points were raised and not accepted. They are listed in the following table 
      - sign-off port budgets of ``laneN_det``, ``phases``
    * - Port buffers (6,921), channel repeaters and select cells take the top to about 26,000
        placed cells against about 18,000 in the requirements.
-     - The ceiling of 36,000 cells and the area hold. The planned size is corrected once
-       placement counts the cells.
-     - cell count of the placed top against its ceiling
+     - The area holds. The planned size is corrected once placement counts the cells. Run R02
+       then counted 37,401 placed cells, over the plan's ceiling of 36,000, since about 9,070
+       crossbar repeaters were in no estimate; the miss is listed in the README.
+     - cell count of the placed top against its ceiling (R02)
 
 2 Second Review of the Plan
 ===========================
