@@ -14,17 +14,29 @@ The design has two levels: the hardened lane partition `xtc_lane`, placed eight 
 
 ## Status
 
-The design is not signed off. Issue-level status is kept in this section, and every figure below names
-the run that made it (records in [runs/](runs/index.rst)).
+The design is not signed off. The lane partition passes every check of its whole sign-off run but
+coverage; the top is placed and has clock trees, and its routing does not yet meet timing. Every
+figure below names the run that made it (records in [runs/](runs/index.rst)), and every open item
+stands in [signoff/pending](signoff/pending).
 
 Closed:
-- Specification, interface and review table ([doc/](doc/)), bit-exact reference model ([model/](model/)).
-- RTL of every unit at full size ([rtl/](rtl/)), `TAPS` = 3.
+- Specification, interface, review table and integration notes ([doc/](doc/)); bit-exact reference
+  model and its cases ([model/](model/), [tests/cases/](tests/cases/)).
+- RTL of every unit at full size ([rtl/](rtl/)), `TAPS` = 3; the self-checking testbench with twelve
+  runs, all passing ([tb/](tb/)).
 - Constraints of both levels in both modes ([constraints/](constraints/)).
-- Lane synthesis, floorplan, scan insertion and placement.
+- Lane: synthesis, scan, floorplan, placement, clock trees, routing, GDS and views; its whole sign-off
+  passes every check but coverage (R03 and the run of 03:49 UTC recorded in `runs/signoff.csv`).
+- Top: synthesis, scan, floorplan, placement and clock trees.
 
 Open:
-- See the targets table: every target after placement is still unmeasured.
+- Coverage at both levels: the coverage build of the bench stops inside Verilator (see the pending
+  list); a one-line rewrite of a constant function in `rtl/xtc_lms.sv` avoids it.
+- Top routing: the crossbar hop between lanes 0 and 7 misses setup at SS by about 330 ps after global
+  routing, against +80 ps estimated at placement.
+- Every figure that needs the routed top: `core_clk` across the hierarchy, flat timing, the per-lane
+  capture table, IR drop of both levels, the top's whole sign-off.
+- RTL freeze is not yet declared.
 
 ## Targets
 
@@ -32,18 +44,25 @@ The targets of the specification are listed below against the measured results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane setup slack at placement (SS, OCV, scan, ideal clocks) | >= -45 ps | +19.9 ps | R01 |
-| Lane cells at placement | about 27,000 (ceiling 54,000) | 23,657 + 1,179 taps | R01 |
-| Lane utilization | 58% | 58.7% | R01 |
-| SLVT share (lane) | <= 32% | 0% | R01 |
-| Throughput | >= 425.0 GS/s | not measured yet | |
-| Latency, lane_clk launch to detector output | <= 11 cycles | not measured yet | |
-| core_clk insertion / skew | <= 600 ps / 100 ps | no clock tree yet | |
-| lane_clk insertion / capture skew / band | <= 300 / 80 / 120 ps | no clock tree yet | |
-| Hold buffers | < 8% of cell area | no hold repair yet | |
-| Static IR drop, both levels | <= 3% per rail | not measured yet | |
+| Lane setup / hold, every mode and corner | >= 0 | +4.05 ps / +4.03 ps (SS, func) | lane sign-off, R03 |
+| Top setup at placement (SS, OCV, ideal clocks) | >= -45 ps | +22.0 ps | R02 |
+| Top setup after global routing | >= 0 | about -350 ps (crossbar hop) | top back end, in progress |
+| Throughput | >= 425.0 GS/s | 425.1 GS/s | bench `workload` |
+| Latency, launch to detector output | <= 11 cycles | 9.27 cycles, worst lane (RTL, with the 600 ps insertion limit) | bench `phases` |
+| `lane_clk` insertion, lane pin to capture flops | <= 300 ps from the top pin | 241 ps (about 271 ps with the top's port buffer) | R03 |
+| Capture skew / data-to-clock band | <= 80 ps / 120 ps | 4.6 ps / 86.5 ps at SS, 4.4 / 38.6 ps at FF (lane alone) | R03 |
+| `core_clk` insertion / skew across the hierarchy | <= 600 ps / 100 ps | lane's own 209 ps (SS); top not routed | R03 |
+| SLVT share of cells | <= 32% | lane 0.4%, top 0% | R03, R02 |
+| Hold buffers, share of cell area | < 8% | lane 4.50% | R03 |
+| Lane utilization | 58% | 58.7% at placement, 62.9% after the tree and repair | R01, R03 |
+| Top channels | <= 12 um | 10.368 um between lanes, 6.048 um at the ends | R02 |
+| Static IR drop | lane 1.0%, both levels 3% | lane 0.38% fed over its pins (0.98% fed at the top's strap crossings, trial) | R03 |
+| Lane cells | about 27,000 (ceiling 54,000) | 28,091 placed | R03 |
+| Top cells | about 26,000 planned (ceiling 36,000) | 37,401 placed, over the ceiling | R02 |
+| Mutants | 85% / 70% | lane 96.7% / 95.0%; top passes with 9 survivors under study | lane sign-off |
+| Coverage, lines and branches | 90% | not measured: the build stops inside Verilator | pending |
 
-Figures come from commit 91ccb48.
+Figures come from commit b477cfc.
 
 ## Building
 
