@@ -302,9 +302,11 @@ module xtc_lms
     return tap > 1;
   endfunction
 
-  // Terms of a half that lie within the word; the edge term is term 0
+  // Terms of a half that lie within the word; the edge term is term 0.
+  // The test tap > 1 repeats has_edge_term, because Verilator's coverage
+  // build faults on a constant function called inside another one here.
   function automatic int main_terms(input int tap, input int half);
-    return HALF - ((half == 0 && has_edge_term(tap)) ? 1 : 0);
+    return HALF - ((half == 0 && tap > 1) ? 1 : 0);
   endfunction
 
   logic [SLOTS-1:0][TAPS-1:0][TERMS-1:0]            main_agree;
