@@ -34,7 +34,7 @@ include scripts/checks.mk
 # ----------------------------------------------------------------------------
 # Sign-off groups run by CI
 # ----------------------------------------------------------------------------
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function-lane ci-function-top ci-early-lane ci-early-top
 
