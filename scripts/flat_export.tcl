@@ -37,7 +37,14 @@ read_def $::env(EXPORT_DEF)
 # ----------------------------------------------------------------------------
 # Taps, fillers and decaps carry no logic and have no simulation model
 file mkdir [file dirname $::env(EXPORT_NETLIST)]
-write_verilog -remove_cells [concat [list $kit_tap_cell] $kit_fill_cells] $::env(EXPORT_NETLIST)
+# Taps and fill of every threshold flavour carry no logic
+set removed {}
+foreach cell [concat [list $kit_tap_cell] $kit_fill_cells] {
+    foreach flavour $kit_flavours {
+        lappend removed [regsub {_R$} $cell "_$flavour"]
+    }
+}
+write_verilog -remove_cells $removed $::env(EXPORT_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Parasitics
