@@ -70,12 +70,16 @@ ci:
 # Sign-off of both levels from a clean build
 # ----------------------------------------------------------------------------
 # The lane first, since the top reads its views and its sign-off report.
-.PHONY: signoff
+.PHONY: signoff own-checks-final
 signoff:
 	scripts/ci.sh \
 	  lane=lane-signoff \
 	  top=top-signoff \
-	  own_checks=own-checks
+	  own_checks=own-checks-final
+
+# The own checks read the final layouts and sign-off's parasitics here
+own-checks-final:
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
 
 # ----------------------------------------------------------------------------
 # Hand-off views for chip integration
