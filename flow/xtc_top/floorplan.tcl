@@ -20,8 +20,9 @@ proc snap_up {value step} {
 # ----------------------------------------------------------------------------
 # Lanes go on a 0.432 um grid in x, a common multiple of the site (0.054) and
 # the M3 and M5 track pitches (0.036, 0.048), so that the lane's pins sit on
-# the top's tracks. Edges in y go on 2.16 um, eight rows and 45 M4 tracks,
-# which also puts the SRAMs' M4 pins on track.
+# the top's tracks. The core's edges go on 2.16 um, eight rows and 45 M4
+# tracks, which also puts the SRAMs' M4 pins on track. The lanes, whose pins
+# are on M3 and M5 alone, only need the row grid in y.
 set x_step 0.432
 set y_step 2.160
 
@@ -35,16 +36,19 @@ set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 # The south strip holds the SRAMs (21.6 um tall) and above them a band that
 # carries the horizontal wires past each SRAM column, where about 1,500 nets
 # cross. With a 4.3 um band (a 28 um strip) the global routes there needed
-# 2.6 times the tracks; a 10.8 um band brings them within reach.
+# 2.6 times the tracks. A 10.8 um band still left 14 to 38 gcell edges over
+# at the SRAM columns of lanes 3 and 4 once the clock tree and hold cells
+# were in, where about 2,700 nets cross for 2,900 tracks, so the band is
+# 13.2 um.
 set core_margin   $y_step
 set end_channel   6.0
 set lane_channel  10.0
 set north_channel 8.0
-set south_strip   34.5
+set south_strip   36.99
 
 set lane_pitch  [snap_up [expr {$lane_width + $lane_channel}] $x_step]
 set lane_left   [snap_up $end_channel $x_step]
-set lane_bottom [snap_up $south_strip $y_step]
+set lane_bottom [snap_up $south_strip $kit_row_height]
 set lane_top    [expr {$lane_bottom + $lane_height}]
 set die_width   [snap_up [expr {2 * $lane_left + 7 * $lane_pitch + $lane_width}] $x_step]
 set die_height  [snap_up [expr {$lane_top + $north_channel}] $kit_row_height]
