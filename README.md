@@ -14,8 +14,8 @@ The design has two levels: the hardened lane partition `xtc_lane`, placed eight 
 
 ## Status
 
-The design is not signed off. The lane partition passes every check of its whole sign-off run but
-coverage; the top is placed and has clock trees, and its routing does not yet meet timing. Every
+The design is not signed off. The lane partition reaches SIGNOFF PASS in its whole sign-off run
+(R04); the top is placed and has clock trees, and its routing does not yet meet timing. Every
 figure below names the run that made it (records in [runs/](runs/index.rst)), and every open item
 stands in [signoff/pending](signoff/pending).
 
@@ -25,13 +25,12 @@ Closed:
 - RTL of every unit at full size ([rtl/](rtl/)), `TAPS` = 3; the self-checking testbench with twelve
   runs, all passing ([tb/](tb/)).
 - Constraints of both levels in both modes ([constraints/](constraints/)).
-- Lane: synthesis, scan, floorplan, placement, clock trees, routing, GDS and views; its whole sign-off
-  passes every check but coverage (R03 and the run of 03:49 UTC recorded in `runs/signoff.csv`).
+- Lane: synthesis, scan, floorplan, placement, clock trees, routing, GDS and views; SIGNOFF PASS
+  (R04, figures in `runs/signoff.csv`), and its scan chains flush in a shift simulation of the final
+  netlist.
 - Top: synthesis, scan, floorplan, placement and clock trees.
 
 Open:
-- Coverage at both levels: the coverage build of the bench stops inside Verilator (see the pending
-  list); a one-line rewrite of a constant function in `rtl/xtc_lms.sv` avoids it.
 - Top routing: the crossbar hop between lanes 0 and 7 misses setup at SS by about 330 ps after global
   routing, against +80 ps estimated at placement.
 - Every figure that needs the routed top: `core_clk` across the hierarchy, flat timing, the per-lane
@@ -44,7 +43,8 @@ The targets of the specification are listed below against the measured results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane setup / hold, every mode and corner | >= 0 | +4.05 ps / +4.03 ps (SS, func) | lane sign-off, R03 |
+| Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R04 |
+| Lane setup / hold, every mode and corner | >= 0 | +4.05 ps / +4.03 ps (SS, func) | R04 |
 | Top setup at placement (SS, OCV, ideal clocks) | >= -45 ps | +22.0 ps | R02 |
 | Top setup after global routing | >= 0 | about -350 ps (crossbar hop) | top back end, in progress |
 | Throughput | >= 425.0 GS/s | 425.1 GS/s | bench `workload` |
@@ -59,10 +59,10 @@ The targets of the specification are listed below against the measured results.
 | Static IR drop | lane 1.0%, both levels 3% | lane 0.38% fed over its pins (0.98% fed at the top's strap crossings, trial) | R03 |
 | Lane cells | about 27,000 (ceiling 54,000) | 28,091 placed | R03 |
 | Top cells | about 26,000 planned (ceiling 36,000) | 37,401 placed, over the ceiling | R02 |
-| Mutants | 85% / 70% | lane 96.7% / 95.0%; top passes with 9 survivors under study | lane sign-off |
-| Coverage, lines and branches | 90% | not measured: the build stops inside Verilator | pending |
+| Mutants, all / control | 85% / 70% | lane 100% / 100%; top 93.3% / 85.0% | R04; top `--only` run |
+| Coverage, lines and branches | 90% | lane 100% / 100%; top passes (`--only coverage`) | R04 |
 
-Figures come from commit b477cfc.
+Figures come from commit b1c1445.
 
 ## Building
 
