@@ -14,9 +14,11 @@ R01    `r01_lane_place.rst`_                  placement   +19.9     0         +3
 R02    `r02_top_place.rst`_                   placement   +22.0     0         +41.6     \-        \-     4,783.1     adc4df5
 R03    `r03_lane_route.rst`_                  sign-off    +4.05     0         +4.03     0         0      4,806.8     e6942e2
 R04    `r04_lane_signoff.rst`_                sign-off    +4.05     0         +4.03     0         0      4,806.8     b1c1445
+R05    `r05_top_cts_grt.rst`_                 global rt   -350.0    -158,921  +29.0     \-        \-     4,635.6     d9f17fd
 =====  =====================================  ==========  ========  ========  ========  ========  =====  ==========  ========
 
 .. _r01_lane_place.rst: r01_lane_place.rst
 .. _r02_top_place.rst: r02_top_place.rst
 .. _r03_lane_route.rst: r03_lane_route.rst
 .. _r04_lane_signoff.rst: r04_lane_signoff.rst
+.. _r05_top_cts_grt.rst: r05_top_cts_grt.rst

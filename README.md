@@ -46,7 +46,7 @@ The targets of the specification are listed below against the measured results.
 | Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R04 |
 | Lane setup / hold, every mode and corner | >= 0 | +4.05 ps / +4.03 ps (SS, func) | R04 |
 | Top setup at placement (SS, OCV, ideal clocks) | >= -45 ps | +22.0 ps | R02 |
-| Top setup after global routing | >= 0 | about -350 ps (crossbar hop) | top back end, in progress |
+| Top setup after global routing | >= 0 | -350 ps at SS (crossbar hop lane 0 to 7: -334 ps) | R05 |
 | Throughput | >= 425.0 GS/s | 425.1 GS/s | bench `workload` |
 | Latency, launch to detector output | <= 11 cycles | 9.27 cycles, worst lane (RTL, with the 600 ps insertion limit) | bench `phases` |
 | `lane_clk` insertion, lane pin to capture flops | <= 300 ps from the top pin | 241 ps (about 271 ps with the top's port buffer) | R03 |
