@@ -17,3 +17,26 @@ source [file join [file dirname [info script]] laypnr_hooks.tcl]
 proc options_legalize {} {
     return {-use_diamond_legalizer}
 }
+
+# ----------------------------------------------------------------------------
+# Layers of chosen nets
+# ----------------------------------------------------------------------------
+# The flow names nets that keep to a layer range of their own in
+# ::net_layers, a dict of {RANGE NET_NAMES}, which the routers and the
+# repairs then keep to.
+proc hook_net_layers {} {
+    dict for {layers names} $::net_layers {
+        set_net_routing -layers $layers [get_nets $names]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Wires over the lanes
+# ----------------------------------------------------------------------------
+# On global routes laypnr also cures the noise that switching neighbours
+# may put on wires over hardened blocks, which no limit of the project asks
+# for. With the crossbar trunks over the lanes, repair_design put 36,021
+# buffers into 25,525 nets for it, and the hop fell from -47 to -1,700 ps.
+proc hook_block_wires {} {
+    set_signoff_parts -noise_cures 0
+}
