@@ -23,6 +23,11 @@ read_top_constraints
 allow_hold_cells
 
 # ============================================================================
+# Crossbar trunks
+# ============================================================================
+source flow/xtc_top/crossbar_trunks.tcl
+
+# ============================================================================
 # Global route
 # ============================================================================
 # Signals route on M2 to M7, M1 only reaching the cells' pins. Clocks stay
@@ -30,6 +35,23 @@ allow_hold_cells
 # congestion map can be drawn from a route that overflowed, which then
 # stops the stage.
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The core_clk spine keeps to M6 and M7. Left free, its 193 um root spans
+# took lower layers and 165 ps a span on the global routes.
+set spine_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^core_clk_(spine_|mux$)} [$net getName]]} {
+        lappend spine_nets [$net getName]
+    }
+}
+set ::net_layers [dict create M6-M7 $spine_nets]
+flow_hook net_layers
+
+# At full capacity the global routes left 7,500 tracks over what detailed
+# routing can fill around the SRAMs and lane pins of lanes 3 and 4, and the
+# detailed router stalled there at about 250 violations. Keeping 15% of
+# every layer in hand brings that to 5,600 with no overflow.
+set_global_routing_layer_adjustment M2-M7 0.15
 set guides [file join $reports grt.guide]
 if {[catch {global_route -congestion_report_file [file join $reports grt_congestion.rpt] \
                 -guide_file $guides -verbose} message]} {
@@ -47,6 +69,7 @@ report_top_stage grt_routed
 # touched nets are routed again at the end.
 set setup_margin 5
 set hold_margin  5
+flow_hook block_wires
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin

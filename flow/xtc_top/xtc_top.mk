@@ -112,7 +112,7 @@ top-cts: $(TOP_BUILD)/cts.odb
 # ----------------------------------------------------------------------------
 # Global route and repair
 # ----------------------------------------------------------------------------
-$(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.odb $(TOP_LATER) flow/xtc_top/grt.tcl FORCE
+$(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.odb $(TOP_LATER) flow/xtc_top/grt.tcl flow/xtc_top/crossbar_trunks.tcl FORCE
 	@$(STAMP)
 
 $(TOP_BUILD)/grt.odb $(TOP_BUILD)/grt.def &: $(TOP_BUILD)/grt.stamp
