@@ -142,7 +142,8 @@ top-route: $(TOP_BUILD)/route.odb
 # ----------------------------------------------------------------------------
 # The merged GDS takes the kit's cells, the lane's own GDS and the SRAMs as
 # the kit ships them, an abstract with no layout of its own, which stays an
-# empty cell.
+# empty cell. KLayout takes relative LEF and GDS paths from the DEF's
+# folder, so they are given whole.
 TOP_FLAVOURS  := R L SL
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -155,8 +156,8 @@ $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/final.stamp
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(LANE_GDS) flow/xtc_top/gds_merge.py
 	$(LAYOUT_PYTHON) flow/xtc_top/gds_merge.py --lyt $(shell tclsh flow/common/libs.tcl LYT) \
-	    --lef $(shell tclsh flow/common/libs.tcl LEF "$(TOP_FLAVOURS)") $(SRAM_LEF) $(LANE_LEF) \
-	    --gds $(shell tclsh flow/common/libs.tcl GDS "$(TOP_FLAVOURS)") $(LANE_GDS) \
+	    --lef $(shell tclsh flow/common/libs.tcl LEF "$(TOP_FLAVOURS)") $(SRAM_LEF) $(abspath $(LANE_LEF)) \
+	    --gds $(shell tclsh flow/common/libs.tcl GDS "$(TOP_FLAVOURS)") $(abspath $(LANE_GDS)) \
 	    --empty $(notdir $(basename $(SRAM_LEF))) \
 	    --def $< --out $@ > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
 	@cat $(TOP_BUILD)/logs/gds.log
