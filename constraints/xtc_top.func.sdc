@@ -68,8 +68,11 @@ set_output_delay {*}[at_mean_arrival axi_clk] -min 0   $axi_outputs
 # ----------------------------------------------------------------------------
 # The chains shift only in shift mode. Here the tester holds scan_in still and
 # ignores scan_out, so both are bounded like asynchronous pins, with no hold
-# check, to keep the wires to the first and from the last flop short.
+# check, to keep the wires to the first and from the last flop short. The
+# outputs get two core_clk periods: a lane's last chain flop sits behind
+# its own tree, and the delay cells that shift-mode hold puts on the way
+# to the pin took the path to 989 ps.
 set_max_delay 903.3 -ignore_clock_latency -from [get_ports scan_in[*]]
 set_false_path -hold -from [get_ports scan_in[*]]
-set_max_delay 903.3 -ignore_clock_latency -to [get_ports scan_out[*]]
+set_max_delay 1806.6 -ignore_clock_latency -to [get_ports scan_out[*]]
 set_false_path -hold -to [get_ports scan_out[*]]

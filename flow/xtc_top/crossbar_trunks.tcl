@@ -89,7 +89,7 @@ proc trunk_repeater {name channel input} {
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     [$inst findITerm Y] connect $output
     return $output
 }

@@ -45,7 +45,9 @@ proc legalize {} {
     detailed_placement {*}[hook_options legalize]
 }
 
-# A clock buffer placed by hand, driven by a net, driving a new net of its name
+# A clock buffer placed by hand, driven by a net, driving a new net named
+# after it. A net never takes its driver's own name, which the SPEF reader of
+# sign-off takes for that instance and then drops the net's parasitics.
 proc clock_buffer {name cell point input} {
     global db block hand_placed
     set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
@@ -53,7 +55,7 @@ proc clock_buffer {name cell point input} {
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     lappend hand_placed $name
@@ -70,6 +72,30 @@ proc net_buffer {net cell name point} {
 }
 
 set hand_placed {}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Placement left every port's buffer under its pin (the clock ports get
+# theirs below). After repair, laypnr's
+# legalizer moved about 3,600 of them "nearer to their ports" into the lane
+# channels, up to 45 um from their pins, which broke the slew limit of 162
+# detector outputs. They stand where placement put them from here on.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[regexp {^(core|axi|lane[0-7])_clk$} [$bterm getName]]} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[string match *_clock_mux.* [$inst getName]]} continue
+        $inst setPlacementStatus FIRM
+        incr port_buffers
+    }
+}
+puts "cts: $port_buffers port buffers held where placement put them"
+
 set die_top     [microns [[$block getDieArea] yMax]]
 set core_bottom [microns [[$block getCoreArea] yMin]]
 set lane_bottom [microns [[[$block findInst u_lane0] getBBox] yMin]]

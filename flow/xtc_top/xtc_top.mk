@@ -23,7 +23,7 @@ SRAM_LIB       := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 
 TOP_VIEWER      = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: top-synth top-floorplan top-place top-early top-cts top-route top-final top-signoff top-congestion
+.PHONY: top-synth top-floorplan top-place top-early top-cts top-route top-final top-ir top-signoff top-congestion
 
 # Every stage of this level runs on its own thread count and reads the same
 # views, so the settings go to each of its files.
@@ -167,6 +167,17 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/xtc_top/image.tcl
 	    > $(TOP_BUILD)/logs/image_final.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/image_final.log; exit 1; }
 
 top-final: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
+
+# ----------------------------------------------------------------------------
+# Static drop of the top's own cells and the bump sources
+# ----------------------------------------------------------------------------
+# Writes reports/power_sources.toml, the feed points that the sign-off
+# configuration's [power] sources take.
+$(TOP_BUILD)/reports/power_sources.toml: $(TOP_BUILD)/final.odb flow/xtc_top/ir.tcl flow/xtc_top/bumps.tcl
+	$(call layout,flow/xtc_top/ir.tcl,$(TOP_BUILD)/logs/ir.log)
+	@grep -E "^ir: |PSM-00(6|7)" $(TOP_BUILD)/logs/ir.log
+
+top-ir: $(TOP_BUILD)/reports/power_sources.toml
 
 # ----------------------------------------------------------------------------
 # Sign-off
