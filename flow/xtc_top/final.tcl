@@ -11,7 +11,7 @@ source flow/xtc_top/summary.tcl
 set reports [file join $build_dir reports]
 file mkdir $reports
 
-read_db [file join $build_dir route.odb]
+read_db [file join $build_dir $::env(FINAL_FROM).odb]
 read_lef [lindex $kit_cell_lefs end]
 read_wire_values
 flow_hook constraints

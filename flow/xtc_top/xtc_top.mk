@@ -96,7 +96,7 @@ top-early: $(TOP_BUILD)/place.def
 TOP_LATER_HOOKS := tools/xtc_top_hooks.tcl
 TOP_LATER       := $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_LATER_HOOKS) flow/xtc_top/timing.tcl \
                    flow/xtc_top/clocks.tcl flow/xtc_top/summary.tcl
-TOP_LATER_STAGES := cts grt route final
+TOP_LATER_STAGES := cts grt route eco final
 
 $(TOP_LATER_STAGES:%=$(TOP_BUILD)/%.odb): private PNR_HOOKS := $(TOP_LATER_HOOKS)
 
@@ -138,6 +138,16 @@ $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.def &: $(TOP_BUILD)/route.stamp
 top-route: $(TOP_BUILD)/route.odb
 
 # ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb $(TOP_LATER) flow/xtc_top/eco.tcl FORCE
+	@$(STAMP)
+
+$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def &: $(TOP_BUILD)/eco.stamp
+	$(call layout,flow/xtc_top/eco.tcl,$(TOP_BUILD)/logs/eco.log)
+	@grep -E "^eco_start: (SS|FF).*WNS|DRT-0199" $(TOP_BUILD)/logs/eco.log | tail -3
+
+# ----------------------------------------------------------------------------
 # Final database, extracted timing, GDS and picture
 # ----------------------------------------------------------------------------
 # The merged GDS takes the kit's cells, the lane's own GDS and the SRAMs as
@@ -147,14 +157,22 @@ top-route: $(TOP_BUILD)/route.odb
 TOP_FLAVOURS  := R L SL
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb $(TOP_LATER) flow/xtc_top/final.tcl FORCE
+# The final database is the repaired one; FINAL_FROM = route takes the
+# router's own.
+TOP_FINAL_FROM ?= eco
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb $(TOP_LATER) flow/xtc_top/final.tcl FORCE
 	@$(STAMP)
 
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: export FINAL_FROM = $(TOP_FINAL_FROM)
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/final.stamp
 	$(call layout,flow/xtc_top/final.tcl,$(TOP_BUILD)/logs/final.log)
 	@grep -E "^final: " $(TOP_BUILD)/logs/final.log
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(LANE_GDS) flow/xtc_top/gds_merge.py
+# The lane's GDS is read as it stands, like its views, and never rebuilt from
+# here.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/xtc_top/gds_merge.py
+	@test -f $(LANE_GDS) || { echo "final.gds: no lane GDS at $(LANE_GDS)"; exit 1; }
 	$(LAYOUT_PYTHON) flow/xtc_top/gds_merge.py --lyt $(shell tclsh flow/common/libs.tcl LYT) \
 	    --lef $(shell tclsh flow/common/libs.tcl LEF "$(TOP_FLAVOURS)") $(SRAM_LEF) $(abspath $(LANE_LEF)) \
 	    --gds $(shell tclsh flow/common/libs.tcl GDS "$(TOP_FLAVOURS)") $(abspath $(LANE_GDS)) \
