@@ -3,12 +3,13 @@
 # ============================================================================
 # Sourced once a database is read. The block sits under an area array of
 # micro-bumps, 43.2 um apart along each row (one on every strap of a net)
-# and in four rows. Rows alternate between VDD and VSS, so each VDD bump has
-# its VSS neighbours 21.6 um across and 33.9 um up or down, 40 um away. A
-# bump's pad is 16 um across, and it feeds its strap at four points 4 um
-# apart under the pad.
+# and in six rows. Rows alternate between VDD and VSS, so each VDD bump has
+# its VSS neighbours 21.6 um across and 23 um up or down, 31 um away, and
+# both nets have a row over the south strip, where most of the top's own
+# cells stand. A bump's pad is 16 um across, and it feeds its strap at four
+# points 4 um apart under the pad.
 
-set bump_rows      4
+set bump_rows      6
 set bump_pad_feeds {-6.0 -2.0 2.0 6.0}
 
 # x of the centre of each M9 strap of a net, in um
