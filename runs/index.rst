@@ -15,6 +15,7 @@ R02    `r02_top_place.rst`_                   placement   +22.0     0         +4
 R03    `r03_lane_route.rst`_                  sign-off    +4.05     0         +4.03     0         0      4,806.8     e6942e2
 R04    `r04_lane_signoff.rst`_                sign-off    +4.05     0         +4.03     0         0      4,806.8     b1c1445
 R05    `r05_top_cts_grt.rst`_                 global rt   -350.0    -158,921  +29.0     \-        \-     4,635.6     d9f17fd
+R06    `r06_top_route.rst`_                   final       -48.9     -1,341.8  +10.5     0         0      5,220.9     437fed7
 =====  =====================================  ==========  ========  ========  ========  ========  =====  ==========  ========
 
 .. _r01_lane_place.rst: r01_lane_place.rst
@@ -22,3 +23,4 @@ R05    `r05_top_cts_grt.rst`_                 global rt   -350.0    -158,921  +2
 .. _r03_lane_route.rst: r03_lane_route.rst
 .. _r04_lane_signoff.rst: r04_lane_signoff.rst
 .. _r05_top_cts_grt.rst: r05_top_cts_grt.rst
+.. _r06_top_route.rst: r06_top_route.rst
