@@ -53,10 +53,33 @@ scheme = "reset"
 from   = ["core_rst_n", "axi_aresetn"]
 reason = "asynchronous resets from the south edge, each synchronized on its own clock at the top"
 
+# The lane resets go straight to the lanes' pins, and each lane synchronizes
+# its own on lane_clk and core_clk, which the lane's sign-off judges. The
+# top holds no register on them.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["lane_rst_n"]
-reason = "asynchronous lane resets passed to the lanes, which synchronize them on lane_clk and core_clk"
+reason = "asynchronous lane resets passed to the hardened lanes, which synchronize them inside"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the port answers OKAY or SLVERR only, so bit 0 of both responses is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset is ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]",
+          "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+          "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "no writable field lies above bit 21, where tap 2 of a COEF register ends"
 
 # ----------------------------------------------------------------------------
 # Macros
