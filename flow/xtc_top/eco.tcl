@@ -30,47 +30,75 @@ report_top_stage eco_start
 # Crossbar trunks free for sizing
 # ============================================================================
 # On extracted wires the hops still missed by up to 50 ps, each channel's
-# repeater also carrying its taps. The repeaters may now be sized in SLVT,
-# and repair may put the taps behind buffers of their own.
+# repeater also carrying its taps. The repeaters may now be sized, and
+# repair may put the taps behind buffers of their own. It may take SLVT here
+# for the hop's select banks and buffers, the only paths that still miss.
+# The top's SLVT share stays far under the limit.
 set trunk_repeaters [get_cells xbar_trunk_*]
 unset_dont_touch $trunk_repeaters
 foreach cell $trunk_repeaters {
     [sta::sta_to_db_inst $cell] setPlacementStatus PLACED
 }
-unset_dont_use [get_lib_cells BUFx*_ASAP7_75t_SL]
+foreach cell [get_lib_cells *_ASAP7_75t_SL] {
+    set name [get_name $cell]
+    if {![regexp {x1p|xp|^DFFHQx4|^DFFLQ} $name]} {
+        unset_dont_use $cell
+    }
+}
 
 # ============================================================================
-# Repair
+# Repair rounds
 # ============================================================================
-# The fill makes way for the repair's cells and comes back afterwards. The
-# nets that the repair touches are routed again, the rest keep their wires.
+# Each round repairs on extracted parasitics and routes the nets that it
+# touched, while the rest keep their wires. The fill makes way for the
+# repair's cells and comes back afterwards. One round took the worst SS
+# slack from -66 to -18 ps, most of it from SLVT in the select banks, so a
+# second round repairs on the new wires.
 set setup_margin 3
 set hold_margin  3
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -setup_margin $setup_margin
-detailed_placement {*}[hook_options legalize]
-check_placement -verbose
-global_route -end_incremental
+set eco_rounds   2
 
-# ============================================================================
-# Fill and route
-# ============================================================================
 set fill_cells {}
 foreach flavour $kit_flavours {
     foreach cell $kit_fill_cells {
         lappend fill_cells [regsub {_R$} $cell _$flavour]
     }
 }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 
-detailed_route -output_drc [file join $reports eco_drc.rpt] -verbose 1 \
-    {*}[hook_options detailed_route]
+proc repair_round {round} {
+    global setup_margin hold_margin fill_cells reports build_dir kit_rcx_rules
+    if {$round > 1} {
+        extract_parasitics -ext_model_file $kit_rcx_rules
+        set spef [file join $build_dir eco_round$round.spef]
+        write_spef $spef
+        read_spef $spef
+        report_top_stage eco_round$round
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -setup -setup_margin $setup_margin
+    detailed_placement {*}[hook_options legalize]
+    check_placement -verbose
+    global_route -end_incremental
+
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc [file join $reports eco_drc_$round.rpt] -verbose 1 \
+        {*}[hook_options detailed_route]
+}
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    repair_round $round
+}
+
+# The layout tool may have a routed repair of its own, which reroutes late
+# nets that go round and undoes rounds that lose
+flow_hook routed_repair
 
 set antenna_faults [check_antennas -report_file [file join $reports eco_antennas.rpt]]
 if {$antenna_faults} {

@@ -2,7 +2,7 @@
 # xtc_top.mk : top level from RTL to GDS and sign-off
 # ============================================================================
 TOP_BUILD      := $(BUILD)/xtc_top
-TOP_THREADS    ?= 4
+TOP_THREADS    ?= 8
 TOP_SDC_FUNC   := constraints/xtc_top.func.sdc
 TOP_SDC_SHIFT  := constraints/xtc_top.shift.sdc
 TOP_SDC        := constraints/xtc_top.common.sdc $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
