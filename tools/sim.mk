@@ -12,9 +12,10 @@ CHECK_SIM_SEED    ?= 1
 # $(call check_sim,FILE_LIST,LIBRARY_FILES,TOP,LOG,EXTRA) compiles and runs in
 # four states, as the simulator does by default. Library files only supply
 # modules that the file list leaves undefined. The run exits 1 on $error.
+# The build takes a thread a core unless --build-threads caps it.
 define check_sim
 $(CHECK_SIM_TOOL) sim --timescale 1ns/1ps --seed $(CHECK_SIM_SEED) --threads $(CHECK_SIM_THREADS) \
-  -f $(1) $(foreach file,$(2),-v $(file)) --top $(3) $(5) > $(4) 2>&1
+  --build-threads $(CHECK_SIM_THREADS) -f $(1) $(foreach file,$(2),-v $(file)) --top $(3) $(5) > $(4) 2>&1
 endef
 
 # Gate-level runs leave out the specify blocks of the kit's cell models, whose
