@@ -19,7 +19,7 @@ CHECK_LANE_LEF ?= $(BUILD)/xtc_lane/views/xtc_lane.lef
 CHECK_SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
 CHECK_CELL_LEF := $(shell echo 'set kit_flavours {R L SL}; source flow/common/kit.tcl; puts [join $$kit_cell_lefs]' | tclsh)
 
-OWN_CHECKS := check-clocks check-capture-table check-shares check-ir sim-xprop sim-scan
+OWN_CHECKS := check-clocks check-capture-table check-shares check-ir sim-xprop sim-scan sim-scan-top
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -151,10 +151,14 @@ sim-xprop: $(SIM)/xprop.f
 # the build folder.
 CHECK_KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
+define kit_flavour_models
+@mkdir -p $(dir $@)
+@test -n '$(CHECK_KIT_MODELS)' || { echo "$@: no kit cell models under $(FLOW_HOME)"; exit 1; }
+cat $(CHECK_KIT_MODELS) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+endef
+
 $(SIM)/kit_cells_%.v:
-	@mkdir -p $(dir $@)
-	@test -n '$(CHECK_KIT_MODELS)' || { echo "sim-scan: no kit cell models under $(FLOW_HOME)"; exit 1; }
-	cat $(CHECK_KIT_MODELS) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+	$(kit_flavour_models)
 
 $(SIM)/chains.args: $(FLAT)/xtc_lane.v scripts/scan_chains.py
 	@mkdir -p $(dir $@)
@@ -169,6 +173,39 @@ sim-scan: $(SIM)/scan.f $(SIM)/chains.args
 	@status=0; \
 	$(call check_sim,$<,,scan_shift_tb,$(SIM)/scan_shift.log,$(CHECK_SIM_GATES) $$(cat $(SIM)/chains.args)) || status=$$?; \
 	$(call sim_result,$(SIM)/scan_shift.log,scan_shift)
+
+# ----------------------------------------------------------------------------
+# Scan shift through the final top and its hardened lanes
+# ----------------------------------------------------------------------------
+# The top's chains pass through the lane instances, whose cells come from the
+# lane's own netlist. The SRAM macros take their model, which holds nothing
+# that shift mode needs.
+SIM_TOP            := $(CHECKS)/sim_top
+CHECK_TOP_CHAINS   := 68
+SCAN_TOP_NETLIST   ?= $(SIGNOFF_OUT)/xtc_top/layout/final.v
+SCAN_LANE_NETLIST  ?= $(SIGNOFF_OUT)/xtc_lane/layout/final.v
+
+# The trace and the file list are redone on every run, so that a netlist named
+# on the command line is the one simulated, whatever its date.
+
+$(SIM_TOP)/kit_cells_%.v:
+	$(kit_flavour_models)
+
+$(SIM_TOP)/chains.args: $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) scripts/scan_chains.py FORCE
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/scan_chains.py $(SCAN_TOP_NETLIST) --chains $(CHECK_TOP_CHAINS) \
+	    --lane $(SCAN_LANE_NETLIST) --lane-chains $(CHECK_CHAINS) --plusargs $@ > $(SIM_TOP)/chains.txt \
+	    || { rm -f $@; cat $(SIM_TOP)/chains.txt; exit 1; }
+	@cat $(SIM_TOP)/chains.txt
+
+$(SIM_TOP)/scan.f: $(CHECK_KIT_MODELS) $(SIM_TOP)/kit_cells_L.v $(SIM_TOP)/kit_cells_SL.v \
+                   $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) $(SRAM_MODEL) sim/scan_shift_top_tb.sv FORCE
+	printf '%s\n' $(filter-out FORCE,$^) > $@
+
+sim-scan-top: $(SIM_TOP)/scan.f $(SIM_TOP)/chains.args
+	@status=0; \
+	$(call check_sim,$<,,scan_shift_top_tb,$(SIM_TOP)/scan_shift.log,$(CHECK_SIM_GATES) $$(cat $(SIM_TOP)/chains.args)) || status=$$?; \
+	$(call sim_result,$(SIM_TOP)/scan_shift.log,scan_shift_top)
 
 # ============================================================================
 # All own checks
