@@ -48,6 +48,6 @@ proc hook_block_wires {} {
 # routes again in rounds of its own, keeps only the rounds that gain, and at
 # a narrow miss also reroutes late nets that go round.
 proc hook_routed_repair {} {
-    repair_routed_timing -rounds 3 -setup_margin 3 -hold_margin 3 -all_gains \
+    repair_routed_timing -rounds 3 -setup_margin 15 -hold_margin 3 -all_gains \
         -extract_args [list -ext_model_file $::kit_rcx_rules]
 }
