@@ -53,8 +53,9 @@ foreach cell [get_lib_cells *_ASAP7_75t_SL] {
 # touched, while the rest keep their wires. The fill makes way for the
 # repair's cells and comes back afterwards. One round took the worst SS
 # slack from -66 to -18 ps, most of it from SLVT in the select banks, so a
-# second round repairs on the new wires.
-set setup_margin 3
+# second round repairs on the new wires. Sign-off's extraction read the hop
+# 12 ps slower than the flow's, so setup is repaired to a margin of 15 ps.
+set setup_margin 15
 set hold_margin  3
 set eco_rounds   2
 
