@@ -11,9 +11,9 @@ related_clocks = [["core_clk", "axi_clk"]]
 # Layout results
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/xtc_top/synth.v"
-def   = "build/xtc_top/final.def"
-gds   = "build/xtc_top/final.gds"
+synth = "$top_build/synth.v"
+def   = "$top_build/final.def"
+gds   = "$top_build/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -98,6 +98,8 @@ lib  = { slow = "$lane_views/xtc_lane_SS.lib", typical = "$lane_views/xtc_lane_T
 # Variables
 # ----------------------------------------------------------------------------
 # The lane's views come from the final lane; CI, which places the lane only,
-# passes -D lane_views=build/xtc_lane/place_views.
+# passes -D lane_views=build/xtc_lane/place_views. A trial layout of the top
+# in a build folder of its own is judged with -D top_build=FOLDER.
 [vars]
 lane_views = "build/xtc_lane/views"
+top_build  = "build/xtc_top"
