@@ -77,6 +77,10 @@ them from M6 and reaches M8 and M9, where the chip's bumps feed it. The static I
 per rail is shared as 1.0% inside the lane and 2.0% at the top. The SRAMs are counted at 2 mW each,
 an estimate, since the kit's macro view carries no power data.
 
+The top's drop is judged with each of its M9 straps fed along its whole length, so the chip's grid
+must join every strap. With that feed the top drops 7.6% on VDD and 8.2% on VSS at the crossbar
+repeaters in the lane channels (run R08), well over its share. This is open.
+
 6 Status
 ========
 
