@@ -16,6 +16,8 @@ R03    `r03_lane_route.rst`_                  sign-off    +4.05     0         +4
 R04    `r04_lane_signoff.rst`_                sign-off    +4.05     0         +4.03     0         0      4,806.8     b1c1445
 R05    `r05_top_cts_grt.rst`_                 global rt   -350.0    -158,921  +29.0     \-        \-     4,635.6     d9f17fd
 R06    `r06_top_route.rst`_                   final       -48.9     -1,341.8  +10.5     0         0      5,220.9     437fed7
+R07    `r07_top_tap_trials.rst`_              global rt   -54.4     \-        \-        1,426     \-     \-          851f73a
+R08    `r08_top_signoff.rst`_                 sign-off    +1.1      0         +8.7      0         0      5,222.5     1269c4d
 =====  =====================================  ==========  ========  ========  ========  ========  =====  ==========  ========
 
 .. _r01_lane_place.rst: r01_lane_place.rst
@@ -24,3 +26,5 @@ R06    `r06_top_route.rst`_                   final       -48.9     -1,341.8  +1
 .. _r04_lane_signoff.rst: r04_lane_signoff.rst
 .. _r05_top_cts_grt.rst: r05_top_cts_grt.rst
 .. _r06_top_route.rst: r06_top_route.rst
+.. _r07_top_tap_trials.rst: r07_top_tap_trials.rst
+.. _r08_top_signoff.rst: r08_top_signoff.rst
