@@ -19,7 +19,7 @@ CHECK_LANE_LEF ?= $(BUILD)/xtc_lane/views/xtc_lane.lef
 CHECK_SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
 CHECK_CELL_LEF := $(shell echo 'set kit_flavours {R L SL}; source flow/common/kit.tcl; puts [join $$kit_cell_lefs]' | tclsh)
 
-OWN_CHECKS := check-clocks check-capture-table check-shares check-ir sim-xprop sim-scan sim-scan-top
+OWN_CHECKS := check-flat-timing check-clocks check-capture-table check-shares check-ir sim-xprop sim-scan sim-scan-top
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -93,6 +93,32 @@ FLAT_RESULTS := $(CHECK_CORNERS:%=$(FLAT)/clock_tree_%.txt)
 check-clocks: $(FLAT_RESULTS)
 	@cat $^
 	@! grep -q '^clock_tree FAIL' $^
+
+# ----------------------------------------------------------------------------
+# Flat setup and hold, one mode and corner a run
+# ----------------------------------------------------------------------------
+# Sign-off times the top with the lane's timing views. These runs time both
+# levels' netlists as one design in both modes, the crossbar hops between
+# lanes 0 and 7 included.
+FLAT_MODES  := func shift
+FLAT_TIMING := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CHECK_CORNERS),$(FLAT)/flat_$(mode)_$(corner).txt))
+
+$(FLAT)/flat_%.txt: export FLAT_MODE         = $(word 1,$(subst _, ,$*))
+$(FLAT)/flat_%.txt: export FLAT_CORNER       = $(word 2,$(subst _, ,$*))
+$(FLAT)/flat_%.txt: export FLAT_DATA         := $(FLAT_DATA)
+$(FLAT)/flat_%.txt: export FLAT_OUT          := $(FLAT)
+$(FLAT)/flat_%.txt: export FLAT_LANE_NETLIST := $(FLAT_LANE_NETLIST)
+$(FLAT)/flat_%.txt: export FLAT_TOP_NETLIST  := $(FLAT_TOP_NETLIST)
+$(FLAT)/flat_%.txt: export FLAT_LANE_SPEF     = $(call flat_spef,xtc_lane,$(word 2,$(subst _, ,$*)))
+$(FLAT)/flat_%.txt: export FLAT_TOP_SPEF      = $(call flat_spef,xtc_top,$(word 2,$(subst _, ,$*)))
+$(FLAT)/flat_%.txt: $(FLAT)/timing.stamp scripts/flat_timing.tcl constraints/xtc_top.shift.sdc
+	@rm -f $@
+	-$(PNR_TOOL) -threads $(CHECK_THREADS) -no_splash -no_init -exit scripts/flat_timing.tcl > $(FLAT)/flat_$*.log 2>&1
+	@test -s $@ || { tail -20 $(FLAT)/flat_$*.log; echo "flat_timing: the $* run did not finish"; exit 1; }
+
+check-flat-timing: $(FLAT_TIMING)
+	@cat $^
+	@! grep -q '^flat_timing FAIL' $^
 
 # ----------------------------------------------------------------------------
 # Capture table
