@@ -94,7 +94,19 @@ parasitics) read::
   FAIL ir_drop_VDD_sum_pct 7.99 (at most 3)       FAIL ir_drop_VSS_sum_pct 8.546 (at most 3)
   xprop PASS          scan_shift PASS (lane, 8 chains)          top scan shift PASS (68 chains)
 
-The capture table passes for every lane (``doc/capture_table.rst``). The crossbar skew counts from
+Flat setup and hold of both levels as one design (``check-flat-timing``, each lane's elastic-buffer
+exceptions applied under its instance) read::
+
+  setup_slack_ps_func_SS 0.2        hold_slack_ps_func_SS 18.5
+  hop_0_7_setup_ps_func_SS 24.3     hop_7_0_setup_ps_func_SS 0.2
+  setup_slack_ps_func_FF 230.0      hold_slack_ps_func_FF 6.0
+  FAIL hold_slack_ps_shift_SS -232.1     FAIL hold_slack_ps_shift_FF -102.9
+
+The shift misses run from ``scan_in`` to the first flop of lanes 0, 1, 6 and 7 (20 endpoints). The
+top takes ``scan_clk`` to the lanes' ``scan_clk`` pins over a buffered net, which reaches lane 0
+about 380 ps after the mean arrival that the port's budget counts from. The lane's timing views do
+not show that path at the top, so sign-off's shift timing met. No chain segment inside a lane
+misses. The capture table passes for every lane (``doc/capture_table.rst``). The crossbar skew counts from
 the earliest crossbar register of one lane to the latest of another, so it includes the spread of
 those registers inside a lane, while the lanes' clock pins lie within about 5 ps of each other. The
 utilization is that of the final lane, 58.7% at placement.
@@ -134,4 +146,6 @@ stopped. The drop stays open with its figure.
 - The flow's timing of the hop is about 12 ps more hopeful than sign-off's, which the repair's
   margin covers. The hop meets at sign-off by 1.1 ps.
 - Crossbar register skew between lanes, 71.3 ps at SS against 50 ps, set by the lane's own tree.
+- Shift-mode hold at the scan inputs of the far lanes in flat timing (-232 ps at SS). The top's
+  ``scan_clk`` to the lanes needs a balanced tree of its own, or the inputs need hold padding.
 - Lane utilization, 62.9% on the final lane against 58%.
