@@ -71,7 +71,11 @@ It wrote the top's figures into ``runs/signoff.csv``::
   figures: ... power_mw=312.97 period_ns=0.9033 setup_slack_ns=0.001099 hold_slack_ns=0.008688 ...
   SIGNOFF FAIL xtc_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
-The table below compares the two runs.
+A second whole run of the same layout, with the pending list naming the drop, ended::
+
+  SIGNOFF OPEN xtc_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The table below compares the first two runs.
 
 =============================  =================  =================
 Figure                         First try          Kept

@@ -15,8 +15,9 @@ The design has two levels: the hardened lane partition `xtc_lane`, placed eight 
 ## Status
 
 The design is not signed off. The lane partition reaches SIGNOFF PASS in its whole sign-off run
-(R04). The top is routed, merged to GDS and has had its whole sign-off run (R08): 28 checks
-pass, setup and hold are met in every mode and corner, and the static IR drop alone fails.
+(R04). The top is routed, merged to GDS and ends its whole sign-off run at SIGNOFF OPEN (R08):
+29 checks pass, setup and hold are met in every mode and corner, and the static IR drop alone is
+open.
 Every figure below names the run that made it (records in [runs/](runs/index.rst)), and every open
 item stands in [signoff/pending](signoff/pending).
 
@@ -61,7 +62,7 @@ The targets of the specification are listed below against the measured results.
 |---|---|---|---|
 | Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R04 |
 | Lane setup / hold, every mode and corner | >= 0 | +4.05 ps / +4.03 ps (SS, func) | R04 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `ir` fails | R08 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, `ir` open | R08 |
 | Top setup / hold, every mode and corner | >= 0 | setup +1.1 ps (SS, func), hold +8.7 ps (worst of all) | R08 |
 | Crossbar hop, lane 0 to 7 and 7 to 0 | >= 0 | +1.1 ps at sign-off (SS); flat +24.3 / +0.2 ps at SS | R08 |
 | Flat timing, both levels as one design | >= 0 | functional: setup +0.2 ps, hold +18.5 ps (SS), hold +6.0 ps (FF); shift: hold -232.1 ps (SS) | R08 |
@@ -83,7 +84,8 @@ The targets of the specification are listed below against the measured results.
 | Mutants, all / control | 85% / 70% | lane 100% / 100%; top 93.3% / 85.0% | R04, R08 |
 | Coverage, lines and branches | 90% | lane 100% / 100%; top passes | R04, R08 |
 
-Figures come from commit 1269c4d (top, R08) and b1c1445 (lane, R04).
+Figures come from commit 1269c4d (top layout and sign-off, R08), the own checks' scripts of commit
+13b3d9d run on that layout, and commit b1c1445 (lane, R04).
 
 ## Building
 
