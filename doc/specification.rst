@@ -455,6 +455,11 @@ Each lane has eight scan chains and the top four of its own, 68 chains at the to
 for lane N, ``scan_in[67:64]`` for the top). The chains are stitched after placement, and
 ``scan_out`` is tied to 0 in the RTL.
 
+The top brings ``scan_clk`` to the lanes' ``scan_clk`` pins over one buffered net, so the shift
+registers of lanes 0 and 7 see it up to about 380 ps after those of lanes 2 to 5. The lane inputs
+that ``scan_in`` ports drive are therefore padded with delay cells after the top's repair, more for
+the far lanes (run R09), so that shift-mode hold from the ports holds in flat timing.
+
 8 Floorplan and Clocking
 ========================
 

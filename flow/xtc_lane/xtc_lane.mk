@@ -186,6 +186,9 @@ lane-place-views: $(LANE_VIEW_CORNERS:%=$(LANE_BUILD)/place_views/xtc_lane_%.lib
 # ----------------------------------------------------------------------------
 # A whole run of the sign-off command on the final lane.
 lane-signoff: $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.def $(LANE_BUILD)/synth.v
+	@while pgrep -af 'signoff[ ]run' | grep -v -e '--only' -e '--early' | grep -q .; do \
+	  echo "lane-signoff: another whole sign-off run is going, waiting"; sleep 60; \
+	done
 	signoff run signoff/xtc_lane.toml
 
 # ----------------------------------------------------------------------------

@@ -101,6 +101,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # nets that go round and undoes rounds that lose
 flow_hook routed_repair
 
+# Hold padding on the lanes' scan inputs
+source flow/xtc_top/scan_hold.tcl
+
 set antenna_faults [check_antennas -report_file [file join $reports eco_antennas.rpt]]
 if {$antenna_faults} {
     error "eco: $antenna_faults antenna violations"
