@@ -14,17 +14,22 @@
 #   FF   -102.9   -63.3    3.4    7.1   11.9   11.3  -26.1   -70.0
 #
 # Each scan input of a lane that a port drives gets a chain of delay cells
-# beside the port's buffer, about 36 ps each at FF and 80 ps at SS, enough
-# for 25 ps of hold margin at FF. Shift-mode setup has over 6 ns to spare.
+# between the port and its buffer, about 36 ps each at FF and 80 ps at SS,
+# enough for 25 ps of hold margin at FF. Shift-mode setup has over 6 ns to
+# spare. The port's buffer still drives the wire to the lane: placed after
+# it, the delay cells' weak outputs broke the slew limit at 23 lane pins.
 set scan_delay_cell  HB4xp67_ASAP7_75t_R
 set scan_delay_count {0 4 1 3 2 1 3 1 4 1 5 1 6 2 7 3}
 
-# Whether a cell is a buffer that a scan_in port drives, through buffers only
-proc from_scan_port {inst} {
+# The scan_in port's net behind a buffer, through buffers only, or none
+proc scan_port_net {inst} {
     while {[regexp {^BUF} [[$inst getMaster] getName]]} {
         set input [[$inst findITerm A] getNet]
         foreach bterm [$input getBTerms] {
-            return [regexp {^scan_in\[} [$bterm getName]]
+            if {[regexp {^scan_in\[} [$bterm getName]]} {
+                return $input
+            }
+            return ""
         }
         set inst ""
         foreach pin [$input getITerms] {
@@ -33,10 +38,10 @@ proc from_scan_port {inst} {
             }
         }
         if {$inst eq ""} {
-            return 0
+            return ""
         }
     }
-    return 0
+    return ""
 }
 
 set ::scan_hold_cells {}
@@ -56,15 +61,20 @@ foreach {lane count} $scan_delay_count {
         if {$driver eq "" || [llength [$net getITerms]] != 2} {
             error "scan_hold: u_lane$lane/[[$iterm getMTerm] getName] is not on a net of its own"
         }
-        if {![from_scan_port $driver]} continue
-        lassign [$driver getLocation] x y
+        set port_net [scan_port_net $driver]
+        if {$port_net eq ""} continue
+        set port_buffer ""
+        foreach pin [$port_net getITerms] {
+            set port_buffer [$pin getInst]
+        }
+        lassign [$port_buffer getLocation] x y
         for {set stage 0} {$stage < $count} {incr stage} {
-            set cell [insert_buffer -net [$net getName] -buffer_cell $scan_delay_cell \
+            set cell [insert_buffer -net [$port_net getName] -buffer_cell $scan_delay_cell \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
             lappend ::scan_hold_cells [get_name $cell]
         }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {[$port_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$port_net getWire]
         }
     }
 }
