@@ -79,7 +79,9 @@ an estimate, since the kit's macro view carries no power data.
 
 The top's drop is judged with each of its M9 straps fed along its whole length, so the chip's grid
 must join every strap. With that feed the top drops 7.6% on VDD and 8.2% on VSS at the crossbar
-repeaters in the lane channels (run R08), well over its share. This is open.
+repeaters in the lane channels (runs R08 and R09), well over its share, and the SRAMs and the lanes'
+supply pins are over it too. Three attempts within this outline missed it (R07, R09). This is
+open, and the chip's grid over the block should be planned for the drop as measured.
 
 6 Status
 ========

@@ -490,6 +490,10 @@ The outline width is 2 x 6.048 + 8 x 85.968 + 7 x 10.368 = 772.416 um and its he
 48,000 tracks of overflow at a test global route across the SRAM columns, where about 1,500 nets
 cross each column, so the strip was widened. Each top channel is at most 12 um wide.
 
+The RTL is frozen at commit cf46764, and this outline with it: the top 772.416 x 137.970 um and the
+lane 85.968 x 92.880 um. A later change of either needs a reason from a report, a review or a
+failing test.
+
 8.2 Pins
 --------
 

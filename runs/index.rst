@@ -18,6 +18,7 @@ R05    `r05_top_cts_grt.rst`_                 global rt   -350.0    -158,921  +2
 R06    `r06_top_route.rst`_                   final       -48.9     -1,341.8  +10.5     0         0      5,220.9     437fed7
 R07    `r07_top_tap_trials.rst`_              global rt   -54.4     \-        \-        1,426     \-     \-          851f73a
 R08    `r08_top_signoff.rst`_                 sign-off    +1.1      0         +8.7      0         0      5,222.5     1269c4d
+R09    `r09_top_drop_scan_clock.rst`_         sign-off    +1.1      0         +8.7      0         0      5,235.6     0f6023e
 =====  =====================================  ==========  ========  ========  ========  ========  =====  ==========  ========
 
 .. _r01_lane_place.rst: r01_lane_place.rst
@@ -28,3 +29,4 @@ R08    `r08_top_signoff.rst`_                 sign-off    +1.1      0         +8
 .. _r06_top_route.rst: r06_top_route.rst
 .. _r07_top_tap_trials.rst: r07_top_tap_trials.rst
 .. _r08_top_signoff.rst: r08_top_signoff.rst
+.. _r09_top_drop_scan_clock.rst: r09_top_drop_scan_clock.rst
