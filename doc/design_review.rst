@@ -110,8 +110,8 @@ Two points were raised and not accepted. They are listed in the following table 
      - The area holds. The planned size is corrected once placement counts the cells. Run R02
        then counted 37,401 placed cells, over the plan's ceiling of 36,000, since about 9,070
        crossbar repeaters were in no estimate; the miss is listed in the README. The routed top
-       (R08) has 38,309 cells, 5,271 of them crossbar trunk repeaters.
-     - cell count of the placed top against its ceiling (R02, R08)
+       (R09) has 38,437 cells, 5,271 of them crossbar trunk repeaters.
+     - cell count of the placed top against its ceiling (R02, R09)
 
 2 Second Review of the Plan
 ===========================

@@ -557,12 +557,14 @@ RVT is about 800 ps with a repeater in every inter-lane channel (96 um apart), w
 little. The repeaters and select cells are therefore LVT, which brings the estimate to about 680 ps
 and leaves about 145 ps (estimates).
 
-The routed layout (run R08) spends more. Each bit has one SLVT repeater in each channel that it
+The routed layout (runs R08 and R09) spends more. Each bit has one SLVT repeater in each channel that it
 passes, and the taps of a victim's bank hang on the trunk wire, which the router carries through
 the south strip to the bank and back, so that a 96 um span takes 170 um of wire and 60 to 100 ps.
 The select cells on the hop are SLVT. The lane's view gives 324 ps from its clock pin to
 ``xb_dec_out`` and takes ``xb_agg_in`` up to 132 ps after its clock pin's edge, and with these the
-hop meets at sign-off with a few picoseconds to spare.
+hop meets at sign-off with a few picoseconds to spare. The hop is that sensitive to the layout: a
+scan clock spine in the strip, or local supply straps in the channels, moved enough wires to lose
+27 to 162 ps of it (run R09).
 
 9.4 FIR Stages
 --------------
