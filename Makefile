@@ -69,11 +69,14 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off of both levels from a clean build
 # ----------------------------------------------------------------------------
-# The lane first, since the top reads its views and its sign-off report.
+# The lane first, since the top reads its views and its sign-off report. The
+# views are a step of their own, so that the top's step, a make of its own,
+# finds them when it reads its settings.
 .PHONY: signoff own-checks-final
 signoff:
 	scripts/ci.sh \
 	  lane=lane-signoff \
+	  lane_views=lane-views \
 	  top=top-signoff \
 	  own_checks=own-checks-final
 
