@@ -188,5 +188,22 @@ Cells placed                                    38,309              38,437
 Checks passed, sign-off / own                   29 / 4 of 8         28 / 5 of 8
 ==============================================  ==================  ==================
 
+6. Clean rebuild
+================
+
+``make signoff`` ran on a clean clone of commit 25c9349 in 64 minutes. A first clean run, on
+0f6023e, stopped at the top's synthesis for want of the lane's abstract, since only the lane's
+sign-off had been built; the views are now a step of their own. The second run read::
+
+  PASS  lane                      1188 s
+  PASS  lane_views                  18 s
+  PASS  top                       2498 s
+  FAIL  own_checks
+  ci: 3 passed, 1 failed
+
+The lane ended SIGNOFF PASS with R04's figures and the top SIGNOFF OPEN (29 passed, open: ir)
+with this run's, setup +1.1 ps and hold +8.7 ps, and its ``record`` check passed on all 17 figures
+that ``runs/signoff.csv`` holds for the top. The own scripts failed on the same three checks as above.
+
 Not run here: a spread of the repeaters across wider channels, smaller repeaters on the shorter
 chains, and a crossbar plan with fewer repeaters per channel. Each changes the architecture.
