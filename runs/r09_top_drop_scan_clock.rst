@@ -1,11 +1,12 @@
-=====================================================
-R09 Top static drop trials and the scan clock spine
-=====================================================
+======================================================
+R09 Top static drop trials and scan-input hold padding
+======================================================
 
 R08 left the top's static drop at 7.61% on VDD and 8.19% on VSS against its 2% share, and flat
 timing showed shift-mode hold missing by 232 ps at the far lanes' scan inputs. This run studied
-the drop on R08's final database, tried four layouts with local straps, and kept only the scan
-clock change. All layouts ran ``make top-final`` at 8 threads with the lane of R04.
+the drop on R08's final database, tried four layouts with local straps, and kept only the hold
+padding of the lanes' scan inputs. All layouts ran ``make top-final`` at 8 threads with the lane
+of R04.
 
 1. Where the drop comes from
 ============================
@@ -34,16 +35,16 @@ so the rails and the M5 straps in the channels take most of the drop there.
 
 Each change below was put on R08's database alone, worst drop VDD / VSS:
 
-===========================================================================  ==============
-Grid                                                                         Worst drop
-===========================================================================  ==============
-As built                                                                     7.96% / 8.67%
-M8 and M9 at the kit's widest (2.0 um), M8 every 10.8 um, M9 every 21.6 um   6.81% / 7.09%
-M7 every 10.8 um                                                             5.99% / 7.38%
-M6 0.576 um wide                                                             6.62% / 7.15%
-M5 0.216 um, M6 0.576 um every 5.4 um, M7 every 10.8 um, M8 and M9 as above  1.87% / 2.28%
-Local straps: channels, SRAM columns, lanes (below), M8 and M9 as above      1.65% / 1.64%
-===========================================================================  ==============
+========================================================================================  ==============
+Grid                                                                                      Worst drop
+========================================================================================  ==============
+As built                                                                                  7.96% / 8.67%
+M8 and M9 2.0 um wide (the kit's widest), M8 every 5.4 um, M9 every 10.8 um               6.81% / 7.09%
+M7 every 10.8 um                                                                          5.99% / 7.38%
+M6 0.576 um wide                                                                          6.62% / 7.15%
+Dense: M5 0.216, M6 0.576 every 5.4, M7 every 10.8, M8 and M9 2.0 every 10.8 and 21.6 um  1.87% / 2.28%
+Local straps: channels, SRAM columns, lanes (below), M8 and M9 as in the dense grid       1.65% / 1.64%
+========================================================================================  ==============
 
 The dense grid over the whole die closes the drop on paper, but R07 showed that wider M5 and M6
 straps and doubled M7 over the south strip overflow its routes. The local straps add, only where
@@ -54,39 +55,40 @@ that no strap of one net comes near one of the other; three M7 pairs over each c
 3. Layouts with local straps
 ============================
 
-================================================  ===========  ============================  ==============
-Layout                                            Global rt    Hop 0-7 / 7-0, SS              Worst SS, end
-================================================  ===========  ============================  ==============
-A: local straps the full height of the die        overflow     \-                            stage stopped
-B: straps cut out of the strip, stack as R08      overflow     \-                            stage stopped
-C: B, stack on every other row (60 um)            routes       \-                            -67.3 ps
-D: B, M5 over the stack's middle 5 um only        routes       -238.9 / -62.7 ps (global rt)  -146.0 ps
-================================================  ===========  ============================  ==============
+============================================  =========  =============================  =============
+Layout                                        Global rt  Hop 0-7 / 7-0, SS              Worst SS, end
+============================================  =========  =============================  =============
+A: local straps the full height of the die    overflow   \-                             stage stopped
+B: straps cut out of the strip, stack as R08  overflow   \-                             stage stopped
+C: B, stack on every other row (60 um)        routes     \-                             -67.3 ps
+D: B, M5 over the stack's middle 5 um only    routes     -238.9 / -62.7 ps (global rt)  -146.0 ps
+============================================  =========  =============================  =============
 
 The last column is the final stage's worst setup slack at SS, after the repair on extracted
-parasitics, against +15.8 ps for R08. A overflowed at the
-channels' feet and in the band over the SRAMs, where the straps' via stacks took M2 to M4 from the
-strip's east-west routes. B, with the straps cut to the lanes' row and the SRAM footprints, still
+parasitics, against +15.8 ps for R08. A overflowed at the channels' feet and in the band over the
+SRAMs, where the straps' via stacks took M2 to M4 from the strip's east-west routes. B, with the straps cut to the lanes' row and the SRAM footprints, still
 overflowed in the stacks, where about 1,130 nets leave a region of 11 by 22 um on some 1,180
 tracks. C halved the stack's density and routed, and the analysis session put it at 1.65% and
 1.51%, but its upper repeaters' taps pulled the trunks down into the strip and back, 150 to 165 ps
 a span against about 50 ps for a straight one. D kept R08's dense stack with fewer straps and lost
-timing all along the hop on global routes.
+timing all along the hop on global routes. C and D also carried the stack order and the scan clock
+spine below.
 
-Three more global routes on R08's grid separated the causes, read before repair:
+Four more global routes separated the causes, read before repair:
 
 ==================================================  =================  ==============
 Grid and stack                                      Hop 0-7 / 7-0, SS  Worst SS
 ==================================================  =================  ==============
 R08 as committed (rebuilt)                          -45.8 / -2.9 ps    -115.1 ps
-R08's grid, stack ordered by chain length           -98.3 / -0.6 ps    -114.2 ps
+R08's grid, stacks by chain length, scan spine      -98.3 / -0.6 ps    -114.2 ps
 D without the lane M6 straps                        -211.4 / -93.4 ps  -211.4 ps
 D without the channel straps                        -135.0 / -69.8 ps  -167.0 ps
 ==================================================  =================  ==============
 
-Ordering each stack by chain length put both seven-channel chains in the lowest rows, where their
-trunks crowd M6 over the lanes' foot, and the final setup slack went from +15.8 ps (R08) to
--96.5 ps. Each strap set costs the hop on its own. The drop cannot be closed inside this outline
+Ordering each stack by chain length, which puts both seven-channel chains in the lowest rows,
+together with the scan clock spine of section 4, took the final setup slack from +15.8 ps (R08) to
+-96.5 ps. The trunks of those chains crowding M6 over the lanes' foot is the likely cause, but the
+run did not separate it from the spine's share. Each strap set costs the hop on its own. The drop cannot be closed inside this outline
 and crossbar plan without giving up the hop, so the grid, stacks and taps stay as in R08 and the
 drop stays open. Closing it needs fewer or smaller repeaters per channel, wider channels within
 the 12 um limit, or a crossbar plan that spreads the broadcast's current, each a change of the
@@ -119,8 +121,8 @@ First repair round on the routed top          -11.1 ps
 The rebuilt R08 matched the committed run to the tenth of a ps in every mode and corner, so the
 flow repeats exactly at 8 threads. The kept fix leaves R08's clock nets as they are and pads the
 data instead, as a scripted step at the end of the repair on the routed top (``scan_hold.tcl``):
-each lane input that a ``scan_in`` port drives gets a chain of delay cells beside the port's
-buffer, sized from R08's flat hold slacks per lane at FF with 25 ps of margin. Flat timing from
+each lane input that a ``scan_in`` port drives gets a chain of delay cells between the port and
+its buffer, sized from R08's flat hold slacks per lane at FF with 25 ps of margin. Flat timing from
 R08's final netlists read, per lane, in ps:
 
 ======  ========  ========  ========  ======  ======  ======  =======  ========
