@@ -35,3 +35,8 @@ ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M5"
+
+# Outline frozen with the RTL: 85.968 x 92.880 um at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7985

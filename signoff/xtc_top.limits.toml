@@ -69,3 +69,8 @@ macro_mw = { fakeram7_128x64 = 2.0 }
 [[goal]]
 figure = "bench_throughput_gsps"
 min = 425.0
+
+# Outline frozen with the RTL: 772.416 x 137.970 um
+[[goal]]
+figure = "die_area_um2"
+max = 106571
