@@ -375,6 +375,28 @@ Gray write pointer, the lane reset into ``core_clk``, and the bounded entry to `
 AXI side reaches the core-side registers over the timed ``axi_clk`` to ``core_clk`` path through a
 toggle handshake, with no synchronizer.
 
+5.1 Planned Clock Arrivals
+--------------------------
+
+The table below gives the planned arrival of each group of ``core_clk`` sinks, taken as the late
+rising-edge arrival with OCV from the ``core_clk`` port, and every sink of a group must arrive within
+the tolerance either side of it.
+
+====================  ==================================================  =======  =======  ==============
+Group                 Sinks                                               SS (ps)  FF (ps)  Tolerance (ps)
+====================  ==================================================  =======  =======  ==============
+Crossbar launch       ``eb_q`` bits to ``xb_dec_out``, ``xb_valid_out``   520      345      50
+Crossbar capture      ``agg_q``, aggressor words and valid bits           520      345      50
+Other lane registers  every other ``core_clk`` register of each lane      520      345      50
+Top registers         the top's own ``core_clk`` registers                520      345      50
+SRAM clock pins       the clock pins of the 16 SRAMs                      520      345      50
+====================  ==================================================  =======  =======  ==============
+
+The crossbar groups are counted in each lane. Every group is planned at the nominal arrival, since
+the layout builds no clock offsets and the crossbar hop is closed by the trunk plan. The common
+window of 100 ps equals the skew limit across the hierarchy, and its late edge lies under the 600 ps
+insertion limit.
+
 6 Resets
 ========
 

@@ -9,9 +9,10 @@ Macros and the lane blocks count apart. The threshold flavour is read from the
 cell name. Hold buffers are the cells that timing repair inserts for hold,
 which it names hold<N>, and their share is of the standard-cell area. Utilization
 is cells, taps and macros over the core, the extent of the rows. The lane's
-58% is held within 2 points, the band of the floorplan check. Channels are the
-gaps between neighbouring lanes and from the outer lanes to the die's west,
-east and north edges.
+58% is judged on its placement, before the clock tree and hold repair, within
+2 points, the band of the floorplan check. The final lane's figure is reported
+beside it. Channels are the gaps between neighbouring lanes and from the outer
+lanes to the die's west, east and north edges.
 """
 
 import argparse
@@ -26,7 +27,7 @@ CHANNEL_MAX_UM = 12.0
 
 HOLD_BUFFER = re.compile(r"^hold\d+$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-TAP = re.compile(r"^TAPCELL")
+FILL = re.compile(r"^(FILLER|DECAP)")
 FLAVOUR = re.compile(r"_75t_(R|L|SL)$")
 
 
@@ -103,9 +104,24 @@ def core_box(design, sites):
 # ============================================================================
 # Figures
 # ============================================================================
+def utilization_pct(design, sizes, sites):
+    """Core area in um2, and cells, taps and macros over it in percent."""
+    x0, y0, x1, y1 = core_box(design, sites)
+    core_area = (x1 - x0) * (y1 - y0)
+    area = 0.0
+    for name, master, _, _, _ in design["components"]:
+        if master not in sizes:
+            raise SystemExit(f"cell_shares: no LEF size for {master} ({name})")
+        if FILL.match(master):
+            continue
+        width, height = sizes[master]
+        area += width * height
+    return core_area, 100.0 * area / core_area
+
+
 def level_figures(level, design, sizes, figures, misses):
     cells = slvt = 0
-    cell_area = hold_area = tap_area = macro_area = 0.0
+    cell_area = hold_area = 0.0
     hold_count = 0
     for name, master, _, _, _ in design["components"]:
         if master not in sizes:
@@ -113,13 +129,7 @@ def level_figures(level, design, sizes, figures, misses):
         width, height = sizes[master]
         area = width * height
         flavour = FLAVOUR.search(master)
-        if not flavour:
-            macro_area += area
-            continue
-        if TAP.match(master):
-            tap_area += area
-            continue
-        if PHYSICAL_ONLY.match(master):
+        if not flavour or PHYSICAL_ONLY.match(master):
             continue
         cells += 1
         cell_area += area
@@ -144,12 +154,12 @@ def level_figures(level, design, sizes, figures, misses):
         misses.append(f"{level}_slvt_pct {slvt_pct:.2f} (at most {SLVT_MAX_PCT:g})")
     if hold_pct >= HOLD_MAX_PCT:
         misses.append(f"{level}_hold_buffer_pct {hold_pct:.2f} (under {HOLD_MAX_PCT:g})")
-    return cell_area, tap_area, macro_area
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--lane-def", required=True)
+    parser.add_argument("--lane-place-def", required=True, help="lane before the clock tree")
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="kit cell, SRAM and lane LEF files")
     parser.add_argument("--lane-cell", default="xtc_lane")
@@ -157,25 +167,26 @@ def main():
 
     sizes, sites = read_sizes(args.lef)
     lane = read_def(args.lane_def)
+    lane_place = read_def(args.lane_place_def)
     top = read_def(args.top_def)
     figures, misses = {}, []
 
     # ------------------------------------------------------------------------
     # Threshold voltage and hold buffers, each level on its own cells
     # ------------------------------------------------------------------------
-    cell_area, tap_area, macro_area = level_figures("lane", lane, sizes, figures, misses)
+    level_figures("lane", lane, sizes, figures, misses)
     level_figures("top", top, sizes, figures, misses)
 
     # ------------------------------------------------------------------------
-    # Lane utilization
+    # Lane utilization, judged at placement
     # ------------------------------------------------------------------------
-    x0, y0, x1, y1 = core_box(lane, sites)
-    core_area = (x1 - x0) * (y1 - y0)
-    utilization = 100.0 * (cell_area + tap_area + macro_area) / core_area
+    core_area, utilization = utilization_pct(lane_place, sizes, sites)
     figures["lane_core_area_um2"] = round(core_area, 1)
     figures["lane_utilization_pct"] = round(utilization, 2)
     if abs(utilization - UTILIZATION_PCT) > UTILIZATION_BAND:
         misses.append(f"lane_utilization_pct {utilization:.2f} (target {UTILIZATION_PCT:g} +- {UTILIZATION_BAND:g})")
+    _, final_utilization = utilization_pct(lane, sizes, sites)
+    figures["lane_final_utilization_pct"] = round(final_utilization, 2)
 
     # ------------------------------------------------------------------------
     # Top channels

@@ -19,7 +19,7 @@ CHECK_LANE_LEF ?= $(BUILD)/xtc_lane/views/xtc_lane.lef
 CHECK_SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
 CHECK_CELL_LEF := $(shell echo 'set kit_flavours {R L SL}; source flow/common/kit.tcl; puts [join $$kit_cell_lefs]' | tclsh)
 
-OWN_CHECKS := check-flat-timing check-clocks check-capture-table check-shares check-ir sim-xprop sim-scan sim-scan-top
+OWN_CHECKS := check-flat-timing check-clocks check-coupling check-capture-table check-shares check-ir sim-xprop sim-scan sim-scan-top
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -74,6 +74,13 @@ FLAT_INPUTS := $(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST) \
 $(FLAT)/timing.stamp: $(FLAT_INPUTS) FORCE
 	@$(STAMP)
 
+# The planned arrivals of the core_clk groups are read from the
+# specification's table, or from a copy named on the command line.
+CHECK_CLOCK_PLAN ?= doc/specification.rst
+
+$(FLAT)/clock_plan.stamp: $(CHECK_CLOCK_PLAN) FORCE
+	@$(STAMP)
+
 # The run writes its figures file last, so the file stands for a finished
 # run whatever its verdict, which check-clocks then reads.
 $(FLAT)/clock_tree_%.txt: export FLAT_CORNER       = $*
@@ -83,7 +90,8 @@ $(FLAT)/clock_tree_%.txt: export FLAT_LANE_NETLIST := $(FLAT_LANE_NETLIST)
 $(FLAT)/clock_tree_%.txt: export FLAT_TOP_NETLIST  := $(FLAT_TOP_NETLIST)
 $(FLAT)/clock_tree_%.txt: export FLAT_LANE_SPEF     = $(call flat_spef,xtc_lane,$*)
 $(FLAT)/clock_tree_%.txt: export FLAT_TOP_SPEF      = $(call flat_spef,xtc_top,$*)
-$(FLAT)/clock_tree_%.txt: $(FLAT)/timing.stamp
+$(FLAT)/clock_tree_%.txt: export FLAT_CLOCK_PLAN   := $(CHECK_CLOCK_PLAN)
+$(FLAT)/clock_tree_%.txt: $(FLAT)/timing.stamp $(FLAT)/clock_plan.stamp
 	@rm -f $@ $(FLAT)/capture_$*.tsv
 	-$(PNR_TOOL) -threads $(CHECK_THREADS) -no_splash -no_init -exit scripts/clock_tree.tcl > $(FLAT)/clock_tree_$*.log 2>&1
 	@test -s $@ || { tail -20 $(FLAT)/clock_tree_$*.log; echo "clock_tree: the $* run did not finish"; exit 1; }
@@ -121,6 +129,38 @@ check-flat-timing: $(FLAT_TIMING)
 	@! grep -q '^flat_timing FAIL' $^
 
 # ----------------------------------------------------------------------------
+# Crossbar hops with the trunks' coupling scaled
+# ----------------------------------------------------------------------------
+# Setup at SS with the trunks' coupling doubled, for neighbours switching
+# the other way, and hold at FF with it removed, for neighbours switching
+# the same way. Each run also prints the hops as extracted. The runs are
+# redone on every call, so that a factor named on the command line is the
+# one timed.
+COUPLING        := $(CHECKS)/coupling
+COUPLING_SETUP  ?= 2
+COUPLING_HOLD   ?= 0
+COUPLING_RUNS   := $(COUPLING)/coupling_setup_SS.txt $(COUPLING)/coupling_hold_FF.txt
+
+$(COUPLING)/coupling_%.txt: export COUPLING_CHECK    = $(word 1,$(subst _, ,$*))
+$(COUPLING)/coupling_%.txt: export FLAT_CORNER       = $(word 2,$(subst _, ,$*))
+$(COUPLING)/coupling_%.txt: export COUPLING_FACTOR   = $(if $(filter setup_%,$*),$(COUPLING_SETUP),$(COUPLING_HOLD))
+$(COUPLING)/coupling_%.txt: export FLAT_DATA         := $(FLAT_DATA)
+$(COUPLING)/coupling_%.txt: export FLAT_OUT          := $(COUPLING)
+$(COUPLING)/coupling_%.txt: export FLAT_LANE_NETLIST := $(FLAT_LANE_NETLIST)
+$(COUPLING)/coupling_%.txt: export FLAT_TOP_NETLIST  := $(FLAT_TOP_NETLIST)
+$(COUPLING)/coupling_%.txt: export FLAT_LANE_SPEF     = $(call flat_spef,xtc_lane,$(word 2,$(subst _, ,$*)))
+$(COUPLING)/coupling_%.txt: export FLAT_TOP_SPEF      = $(call flat_spef,xtc_top,$(word 2,$(subst _, ,$*)))
+$(COUPLING)/coupling_%.txt: $(FLAT)/timing.stamp scripts/crossbar_coupling.tcl FORCE
+	@mkdir -p $(COUPLING)
+	@rm -f $@
+	-$(PNR_TOOL) -threads $(CHECK_THREADS) -no_splash -no_init -exit scripts/crossbar_coupling.tcl > $(COUPLING)/coupling_$*.log 2>&1
+	@test -s $@ || { tail -20 $(COUPLING)/coupling_$*.log; echo "coupling: the $* run did not finish"; exit 1; }
+
+check-coupling: $(COUPLING_RUNS)
+	@cat $^
+	@! grep -q '^coupling FAIL' $^
+
+# ----------------------------------------------------------------------------
 # Capture table
 # ----------------------------------------------------------------------------
 check-capture-table: $(FLAT_RESULTS) scripts/capture_table.py
@@ -129,9 +169,13 @@ check-capture-table: $(FLAT_RESULTS) scripts/capture_table.py
 # ----------------------------------------------------------------------------
 # Cell shares, utilization and channels
 # ----------------------------------------------------------------------------
-check-shares: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF) scripts/cell_shares.py
-	$(PYTHON) scripts/cell_shares.py --lane-def $(CHECK_LANE_DEF) --top-def $(CHECK_TOP_DEF) \
-	    --lef $(CHECK_CELL_LEF) $(CHECK_SRAM_LEF) $(CHECK_LANE_LEF)
+# Lane utilization is judged on the placed lane, before the clock tree, and
+# the final lane's figure is reported beside it.
+CHECK_LANE_PLACE_DEF ?= $(BUILD)/xtc_lane/place.def
+
+check-shares: $(CHECK_LANE_DEF) $(CHECK_LANE_PLACE_DEF) $(CHECK_TOP_DEF) scripts/cell_shares.py
+	$(PYTHON) scripts/cell_shares.py --lane-def $(CHECK_LANE_DEF) --lane-place-def $(CHECK_LANE_PLACE_DEF) \
+	    --top-def $(CHECK_TOP_DEF) --lef $(CHECK_CELL_LEF) $(CHECK_SRAM_LEF) $(CHECK_LANE_LEF)
 
 # ----------------------------------------------------------------------------
 # IR drop of both levels

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_tree.tcl : clock insertion, skew and capture offsets, flat design
+# clock_tree.tcl : clock arrivals, skew and capture offsets, flat design
 # ============================================================================
 # One corner a session, as sign-off times them, so that no corner's clock
 # latency mixes into another's. The lane's parasitics are read once for each
@@ -30,6 +30,7 @@ set lane_netlist [input_file FLAT_LANE_NETLIST]
 set top_netlist  [input_file FLAT_TOP_NETLIST]
 set lane_spef    [input_file FLAT_LANE_SPEF]
 set top_spef     [input_file FLAT_TOP_SPEF]
+set plan_file    [input_file FLAT_CLOCK_PLAN]
 set sram_cell    fakeram7_128x64
 set lanes        8
 
@@ -37,10 +38,90 @@ set lanes        8
 set limits {
     core_clk_insertion_ps 600
     core_clk_skew_ps      100
-    crossbar_skew_ps      50
     lane_clk_insertion_ps 300
     capture_skew_ps       80
     capture_band_ps       120
+}
+
+# ============================================================================
+# Planned arrivals
+# ============================================================================
+# The specification's simple table under the title "Planned Clock Arrivals":
+# columns come from the rule above the header, and each row is one group.
+set plan_groups {
+    crossbar_launch  {Crossbar launch}
+    crossbar_capture {Crossbar capture}
+    lane_core        {Other lane registers}
+    top_core         {Top registers}
+    sram             {SRAM clock pins}
+}
+
+# Trimmed text of each column of a table line, the last one to the line's end
+proc columns {spans line} {
+    set texts {}
+    foreach span $spans {
+        lassign $span first last
+        if {$span eq [lindex $spans end]} {
+            set last end
+        }
+        lappend texts [string trim [string range $line $first $last]]
+    }
+    return $texts
+}
+
+proc read_plan {file corner} {
+    set handle [open $file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+
+    set title [lsearch -regexp $lines {Planned Clock Arrivals\s*$}]
+    if {$title < 0} {
+        error "clock_tree: no planned arrival table in $file"
+    }
+    set rules {}
+    for {set index $title} {$index < [llength $lines] && [llength $rules] < 3} {incr index} {
+        if {[regexp {^=+( +=+)+\s*$} [lindex $lines $index]]} {
+            lappend rules $index
+        }
+    }
+    if {[llength $rules] != 3} {
+        error "clock_tree: the planned arrival table in $file is not a simple table"
+    }
+    lassign $rules top middle bottom
+
+    set spans [regexp -all -inline -indices {=+} [lindex $lines $top]]
+    set header [columns $spans [lindex $lines [expr {$top + 1}]]]
+    set arrival_column [lsearch -exact $header "$corner (ps)"]
+    set tolerance_column [lsearch -exact $header "Tolerance (ps)"]
+    if {$arrival_column < 0 || $tolerance_column < 0} {
+        error "clock_tree: the planned arrival table in $file has no '$corner (ps)' or 'Tolerance (ps)' column"
+    }
+
+    set plan [dict create]
+    foreach line [lrange $lines [expr {$middle + 1}] [expr {$bottom - 1}]] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        set row [columns $spans $line]
+        set group [lindex $row 0]
+        set arrival [lindex $row $arrival_column]
+        set tolerance [lindex $row $tolerance_column]
+        if {$group eq "" || ![string is double -strict $arrival] || ![string is double -strict $tolerance]} {
+            error "clock_tree: cannot read the planned arrival row '[string trim $line]' in $file"
+        }
+        dict set plan $group [list $arrival $tolerance]
+    }
+    return $plan
+}
+
+set plan [read_plan $plan_file $corner]
+dict for {group title} $plan_groups {
+    if {![dict exists $plan $title]} {
+        error "clock_tree: no planned arrival for '$title' in $plan_file"
+    }
+}
+if {[dict size $plan] != [dict size $plan_groups]} {
+    error "clock_tree: [dict size $plan] rows in the planned arrival table of $plan_file, [dict size $plan_groups] groups known"
 }
 
 # ============================================================================
@@ -87,6 +168,23 @@ proc judge {name value limit} {
     }
 }
 
+# Earliest and latest arrival of a group against its planned window
+proc judge_window {name group arrivals} {
+    global misses corner plan plan_groups
+    if {![llength $arrivals]} {
+        error "clock_tree: no register in group $name"
+    }
+    lassign [dict get $plan [dict get $plan_groups $group]] planned tolerance
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set window [format "%.1f %.1f (planned %g +- %g)" $earliest $latest $planned $tolerance]
+    figure ${name}_sinks [llength $arrivals]
+    figure ${name}_arrival_ps $window
+    if {$earliest < $planned - $tolerance || $latest > $planned + $tolerance} {
+        lappend misses "${name}_arrival_ps_$corner $window"
+    }
+}
+
 proc require {holds text} {
     global misses
     if {!$holds} {
@@ -102,6 +200,10 @@ proc arrival {pin} {
         error "clock_tree: no clock arrival at [get_full_name $pin]"
     }
     return $value
+}
+
+proc instance_of {name} {
+    string range $name 0 [expr {[string last / $name] - 1}]
 }
 
 proc spread {values} {
@@ -129,10 +231,12 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     dict set sinks [get_full_name $pin] $pin
 }
 set srams [get_cells -hierarchical -filter "ref_name == $sram_cell"]
-foreach pin [get_pins -of_objects $srams -filter "lib_pin_name == clk"] {
+set sram_pins [get_pins -of_objects $srams -filter "lib_pin_name == clk"]
+foreach pin $sram_pins {
     dict set sinks [get_full_name $pin] $pin
 }
-set core_arrivals [lmap pin [dict values $sinks] {arrival $pin}]
+set arrivals [dict map {name pin} $sinks {arrival $pin}]
+set core_arrivals [dict values $arrivals]
 
 figure core_clk_sinks [llength $core_arrivals]
 figure sram_clock_pins [llength $srams]
@@ -140,52 +244,71 @@ judge core_clk_insertion_ps [tcl::mathfunc::max {*}$core_arrivals] [dict get $li
 judge core_clk_skew_ps [spread $core_arrivals] [dict get $limits core_clk_skew_ps]
 require [expr {[llength $srams] == 2 * $lanes}] "$corner: [llength $srams] SRAMs found, [expr {2 * $lanes}] planned"
 
+# Clock pin of each register instance
+set clock_pins [dict create]
+dict for {name pin} $sinks {
+    dict set clock_pins [instance_of $name] $name
+}
+
 # ============================================================================
-# Crossbar registers
+# Register groups against their planned arrivals
 # ============================================================================
-# The registers that launch each lane's decisions and valid bit (eb_q) and
-# those that take its two aggressor words (agg_q), found by the paths through
-# the lane's crossbar pins, not by name
-set crossbar {}
+# The crossbar registers of a lane are found by the paths through its
+# crossbar pins, not by name: the launch registers (eb_q bits) start the
+# paths through xb_dec_out and xb_valid_out, the capture registers (agg_q
+# and the aggressor valid bits) end those through xb_agg_in and
+# xb_agg_valid_in. A path starts at the register's output, so the launch
+# group takes the clock pin of that register.
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set outputs [get_pins [list u_lane$lane/xb_dec_out* u_lane$lane/xb_valid_out]]
     set inputs  [get_pins [list u_lane$lane/xb_agg_in* u_lane$lane/xb_agg_valid_in*]]
 
+    set launch {}
     set paths [find_timing_paths -through $outputs -path_delay max \
                    -group_path_count 100000 -endpoint_path_count 1]
-    set launch [path_pins $paths startpoint]
+    foreach pin [path_pins $paths startpoint] {
+        set register [instance_of [get_full_name $pin]]
+        if {![dict exists $clock_pins $register]} {
+            error "clock_tree: crossbar launch point [get_full_name $pin] is no core_clk register"
+        }
+        dict set launch [dict get $clock_pins $register] 1
+    }
+    set capture {}
     set paths [find_timing_paths -through $inputs -path_delay max \
                    -group_path_count 100000 -endpoint_path_count 1]
-    set capture [path_pins $paths endpoint_clock_pin]
+    foreach pin [path_pins $paths endpoint_clock_pin] {
+        set name [get_full_name $pin]
+        if {![dict exists $sinks $name]} {
+            error "clock_tree: crossbar capture clock pin $name is no core_clk sink"
+        }
+        dict set capture $name 1
+    }
 
-    figure lane${lane}_crossbar_launch_registers [llength $launch]
-    figure lane${lane}_crossbar_capture_registers [llength $capture]
-    require [expr {[llength $launch] == [llength $outputs]}] \
-        "$corner: lane $lane has [llength $launch] crossbar launch registers for [llength $outputs] pins"
-    require [expr {[llength $capture] == [llength $inputs]}] \
-        "$corner: lane $lane has [llength $capture] crossbar capture registers for [llength $inputs] pins"
+    require [expr {[dict size $launch] == [llength $outputs]}] \
+        "$corner: lane $lane has [dict size $launch] crossbar launch registers for [llength $outputs] pins"
+    require [expr {[dict size $capture] == [llength $inputs]}] \
+        "$corner: lane $lane has [dict size $capture] crossbar capture registers for [llength $inputs] pins"
 
-    set values [lmap pin [concat $launch $capture] {arrival $pin}]
-    lappend crossbar [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-
-# The skew between two lanes is the widest gap between any register of one
-# and any register of the other
-set worst 0.0
-set worst_pair {}
-for {set first 0} {$first < $lanes} {incr first} {
-    for {set second [expr {$first + 1}]} {$second < $lanes} {incr second} {
-        lassign [lindex $crossbar $first] first_min first_max
-        lassign [lindex $crossbar $second] second_min second_max
-        set skew [expr {max($first_max - $second_min, $second_max - $first_min)}]
-        if {$skew > $worst} {
-            set worst $skew
-            set worst_pair "$first-$second"
+    set other {}
+    dict for {name value} $arrivals {
+        if {[string match u_lane$lane/* $name] && ![dict exists $launch $name] && ![dict exists $capture $name]} {
+            lappend other $value
         }
     }
+    judge_window lane${lane}_crossbar_launch crossbar_launch [lmap name [dict keys $launch] {dict get $arrivals $name}]
+    judge_window lane${lane}_crossbar_capture crossbar_capture [lmap name [dict keys $capture] {dict get $arrivals $name}]
+    judge_window lane${lane}_core lane_core $other
 }
-judge crossbar_skew_ps $worst [dict get $limits crossbar_skew_ps]
-figure crossbar_skew_lanes $worst_pair
+
+set sram_names [lmap pin $sram_pins {get_full_name $pin}]
+set top {}
+dict for {name value} $arrivals {
+    if {![regexp {^u_lane[0-9]+/} $name] && $name ni $sram_names} {
+        lappend top $value
+    }
+}
+judge_window top_core top_core $top
+judge_window sram sram [lmap name $sram_names {dict get $arrivals $name}]
 
 # ============================================================================
 # Forwarded clocks and capture paths
