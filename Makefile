@@ -30,6 +30,7 @@ include flow/xtc_top/xtc_top.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off groups run by CI
@@ -83,29 +84,3 @@ signoff:
 # The own checks read the final layouts and sign-off's parasitics here
 own-checks-final:
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
-
-# ----------------------------------------------------------------------------
-# Hand-off views for chip integration
-# ----------------------------------------------------------------------------
-# Netlists and parasitics are the ones sign-off extracted from the final
-# layouts, so a level must have passed its whole sign-off run first.
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff handoff-lane handoff-top
-handoff: handoff-lane handoff-top
-
-handoff-lane:
-	mkdir -p $(HANDOFF)/xtc_lane
-	cp $(BUILD)/xtc_lane/final.gds $(HANDOFF)/xtc_lane/xtc_lane.gds
-	cp $(BUILD)/xtc_lane/views/xtc_lane.lef $(BUILD)/xtc_lane/views/xtc_lane_{SS,TT,FF}.lib $(HANDOFF)/xtc_lane/
-	cp $(BUILD)/signoff/xtc_lane/layout/final.v $(HANDOFF)/xtc_lane/xtc_lane.v
-	for corner in SS TT FF; do cp $(BUILD)/signoff/xtc_lane/parasitics/$$corner.spef $(HANDOFF)/xtc_lane/xtc_lane_$$corner.spef; done
-	cp constraints/xtc_lane.*.sdc $(HANDOFF)/xtc_lane/
-
-handoff-top:
-	mkdir -p $(HANDOFF)/xtc_top
-	cp $(BUILD)/xtc_top/final.gds $(HANDOFF)/xtc_top/xtc_top.gds
-	cp $(BUILD)/signoff/xtc_top/layout/final.v $(HANDOFF)/xtc_top/xtc_top.v
-	for corner in SS TT FF; do cp $(BUILD)/signoff/xtc_top/parasitics/$$corner.spef $(HANDOFF)/xtc_top/xtc_top_$$corner.spef; done
-	cp constraints/xtc_top.*.sdc $(HANDOFF)/xtc_top/
-	cp doc/capture_table.rst $(HANDOFF)/xtc_top/
