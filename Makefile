@@ -31,6 +31,7 @@ include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/pictures.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off groups run by CI
