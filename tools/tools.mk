@@ -44,6 +44,15 @@ FLOW_HOOKS='$(PNR_HOOKS)' THREADS='$(THREADS)' \
 $(PNR_TOOL) -threads $(THREADS) -no_splash -no_init -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
+# $(call layout_view,SCRIPT,LOG) runs a script whose outputs are committed,
+# such as the lane's views: EDA_NO_STAMP keeps laypnr's own line, which
+# names the tool, out of the files.
+define layout_view
+mkdir -p $(dir $(2))
+EDA_NO_STAMP=1 FLOW_HOOKS='$(PNR_HOOKS)' THREADS='$(THREADS)' \
+$(PNR_TOOL) -threads $(THREADS) -no_splash -no_init -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
+
 # $(call picture,SCRIPT,LOG) renders a layout with OpenROAD's viewer.
 define picture
 mkdir -p $(dir $(2))
