@@ -167,7 +167,7 @@ $(LANE_BUILD)/views/xtc_lane_%.lib: export VIEW_CORNER = $*
 $(LANE_BUILD)/views/xtc_lane_%.lib: export VIEW_DB     = final
 $(LANE_BUILD)/views/xtc_lane_%.lib: export VIEW_DIR    = views
 $(LANE_BUILD)/views/xtc_lane_%.lib: $(LANE_BUILD)/final.odb flow/xtc_lane/views.tcl $(LANE_SDC)
-	$(call layout,flow/xtc_lane/views.tcl,$(LANE_BUILD)/logs/views_$*.log)
+	$(call layout_view,flow/xtc_lane/views.tcl,$(LANE_BUILD)/logs/views_$*.log)
 
 $(LANE_BUILD)/views/xtc_lane.lef: $(LANE_BUILD)/views/xtc_lane_SS.lib
 
