@@ -100,7 +100,7 @@ FLAT_RESULTS := $(CHECK_CORNERS:%=$(FLAT)/clock_tree_%.txt)
 
 check-clocks: $(FLAT_RESULTS)
 	@cat $^
-	@! grep -q '^clock_tree FAIL' $^
+	@for file in $^; do tail -n 1 $$file | grep -qx 'clock_tree PASS' || { echo "$@: $$file ends without 'clock_tree PASS'"; exit 1; }; done
 
 # ----------------------------------------------------------------------------
 # Flat setup and hold, one mode and corner a run
@@ -126,7 +126,7 @@ $(FLAT)/flat_%.txt: $(FLAT)/timing.stamp scripts/flat_timing.tcl constraints/xtc
 
 check-flat-timing: $(FLAT_TIMING)
 	@cat $^
-	@! grep -q '^flat_timing FAIL' $^
+	@for file in $^; do tail -n 1 $$file | grep -qx 'flat_timing PASS' || { echo "$@: $$file ends without 'flat_timing PASS'"; exit 1; }; done
 
 # ----------------------------------------------------------------------------
 # Crossbar hops with the trunks' coupling scaled
@@ -158,7 +158,7 @@ $(COUPLING)/coupling_%.txt: $(FLAT)/timing.stamp scripts/crossbar_coupling.tcl F
 
 check-coupling: $(COUPLING_RUNS)
 	@cat $^
-	@! grep -q '^coupling FAIL' $^
+	@for file in $^; do tail -n 1 $$file | grep -qx 'coupling PASS' || { echo "$@: $$file ends without 'coupling PASS'"; exit 1; }; done
 
 # ----------------------------------------------------------------------------
 # Capture table
