@@ -32,6 +32,7 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/pictures.mk
+include scripts/phases.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off groups run by CI

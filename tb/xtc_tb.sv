@@ -19,6 +19,7 @@ module xtc_tb;
   localparam real INSERTION_NS = 0.600;   // core_clk insertion limit
   localparam real OUTPUT_NS    = 0.360;   // detector output delay
   localparam int  BOUND_CYCLES = 11;
+  localparam int  PHASE_WINDOW = 100;     // cycles of one latency measurement
   localparam int  BLANK_TAIL   = 16;      // cycles after a register write response
   localparam int  TRIM_TAIL    = 28;      // covers a read restart of up to eight cycles
   localparam int  SNAP_SLACK   = 48;
@@ -55,7 +56,8 @@ module xtc_tb;
   wire          rvalid;
   logic         rready  = 1'b0;
 
-  // Scan held off, scan_clk idle
+  // Scan held off and scan_clk idle, except in the scan capture step of
+  // lane_reset
   logic         scan_clk  = 1'b0;
   logic         scan_mode = 1'b0;
   logic         scan_en   = 1'b0;
@@ -148,6 +150,7 @@ module xtc_tb;
   // Result counters
   // ==========================================================================
   int  cycle         = 0;
+  int  bound_cycles  = BOUND_CYCLES;
   int  watchdog_cycles = 20000;
   int  errors        = 0;
   int  words_checked = 0;
@@ -193,6 +196,7 @@ module xtc_tb;
           core_clk = 1'b1;
           axi_clk  = 1'b1;
           cycle++;
+          core_rise_offsets();
           axi_edge();
           core_edge();
         end
@@ -200,6 +204,7 @@ module xtc_tb;
           core_clk = 1'b1;
           axi_clk  = 1'b0;
           cycle++;
+          core_rise_offsets();
           core_edge();
         end
         2, 6: core_clk = 1'b0;
@@ -265,6 +270,43 @@ module xtc_tb;
   bit           replay_on     = 1'b0;
   int           replay_period = 0;
   logic [479:0] replay_words [0:1023];
+
+  // Measured phase of each forwarded clock, from the simulator's edge times.
+  // A lane set to lead core_clk is measured at the next core_clk edge, every
+  // other lane at its own edge from the last one.
+  real core_last_rise = 0.0;
+  bit  lane_leads     [LANES];
+  bit  lane_rise_open [LANES];
+  real lane_rise_at   [LANES];
+  int  offset_min     [LANES];
+  int  offset_max     [LANES];
+
+  function automatic void record_offset(input int n, input real offset_ns);
+    int offset_ps;
+    offset_ps = int'(offset_ns * 1000.0);
+    if (offset_ps < offset_min[n])
+      offset_min[n] = offset_ps;
+    if (offset_ps > offset_max[n])
+      offset_max[n] = offset_ps;
+  endfunction
+
+  function automatic void core_rise_offsets();
+    core_last_rise = $realtime;
+    for (int n = 0; n < lanes_n; n++) begin
+      if (lane_rise_open[n]) begin
+        record_offset(n, lane_rise_at[n] - core_last_rise);
+        lane_rise_open[n] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void lane_rise_offset(input int n);
+    lane_rise_at[n] = $realtime;
+    if (lane_leads[n])
+      lane_rise_open[n] = 1'b1;
+    else
+      record_offset(n, lane_rise_at[n] - core_last_rise);
+  endfunction
 
   function automatic real next_lane_edge(input int n);
     real t;
@@ -357,12 +399,16 @@ module xtc_tb;
         #(rise - $realtime);
         lane_clk[n] = 1'b1;
         lane_last_rise[n] = rise;
+        lane_rise_offset(n);
         lane_edge(n);
 
-        // Launch: a lane in reset, and its first words after, send zeros
+        // Launch: a lane in reset, and its first words after, send zeros.
+        // In scan capture the tester holds one word on every bundle.
         lane_count[n]++;
         launch_time[n][lane_count[n] % 256] = rise;
-        if (!lane_rst_n[n] || zero_hold[n] > 0) begin
+        if (scan_mode) begin
+          next_word = channel_word(n, 0);
+        end else if (!lane_rst_n[n] || zero_hold[n] > 0) begin
           next_word = '0;
           if (lane_rst_n[n])
             zero_hold[n]--;
@@ -1051,6 +1097,8 @@ module xtc_tb;
   int  lat_max_ps   [LANES];
   int  lat_min_ps   [LANES];
   int  lat_words    [LANES];
+  int  mark_word    [LANES];
+  int  mark_ps      [LANES];
   int  mismatch_lane [LANES];
 
   // Replayed stream expectations
@@ -1132,6 +1180,8 @@ module xtc_tb;
               lat_max_ps[v] = latency_ps;
             if (latency_ps < lat_min_ps[v])
               lat_min_ps[v] = latency_ps;
+            if (idx == mark_word[v])
+              mark_ps[v] = latency_ps;
             lat_words[v]++;
           end
         end
@@ -1976,7 +2026,7 @@ module xtc_tb;
   function automatic void check_latency(input logic [7:0] lanes);
     real bound_ps;
     real pin_ps;
-    bound_ps = BOUND_CYCLES * period_ns * 1000.0;
+    bound_ps = bound_cycles * period_ns * 1000.0;
     for (int n = 0; n < lanes_n; n++) begin
       if (!lanes[n])
         continue;
@@ -1992,11 +2042,16 @@ module xtc_tb;
     end
   endfunction
 
+  // The marked word of each lane is the next one its DSP tile launches
   function automatic void reset_latency();
     for (int n = 0; n < lanes_n; n++) begin
       lat_max_ps[n] = 0;
       lat_min_ps[n] = NEVER;
       lat_words[n]  = 0;
+      mark_word[n]  = lane_count[n] + 1;
+      mark_ps[n]    = -1;
+      offset_min[n] = NEVER;
+      offset_max[n] = -NEVER;
     end
   endfunction
 
@@ -2131,37 +2186,143 @@ module xtc_tb;
   // --------------------------------------------------------------------------
   // phases
   // --------------------------------------------------------------------------
+  // One line a lane and window, which the phase table is made from
+  function automatic void report_phase_window(input string window, input string names [LANES],
+                                              input logic [7:0] trim);
+    real bound_ps;
+    real pin_ps;
+    bound_ps = bound_cycles * period_ns * 1000.0;
+    for (int n = 0; n < lanes_n; n++) begin
+      if (lat_words[n] == 0 || mark_ps[n] < 0) begin
+        fail($sformatf("lane %0d at phase %s: marked word %0d never reached the detector", n, names[n], mark_word[n]));
+        continue;
+      end
+      if (offset_min[n] > offset_max[n]) begin
+        fail($sformatf("lane %0d at phase %s: no lane_clk edge measured", n, names[n]));
+        continue;
+      end
+
+      // Every word of the window must take the same number of cycles
+      if (lat_max_ps[n] - lat_min_ps[n] > int'(period_ns * 500.0))
+        fail($sformatf("lane %0d at phase %s: latency moved from %0d to %0d ps within the window",
+                       n, names[n], lat_min_ps[n], lat_max_ps[n]));
+      pin_ps = lat_max_ps[n] + (INSERTION_NS + period_ns - OUTPUT_NS) * 1000.0;
+      $display("LATENCY window=%s lane=%0d phase=%s offset_ps=%0d:%0d read=%0d trim=%0d word=%0d marked_ps=%0d det_q_ps=%0d:%0d det_q_cycles=%0.2f pin_ps=%0.0f pin_cycles=%0.2f words=%0d slips=%0d",
+               window, n, names[n], offset_min[n], offset_max[n], alignment(n), trim[n], mark_word[n],
+               mark_ps[n], lat_min_ps[n], lat_max_ps[n], mark_ps[n] / (period_ns * 1000.0), pin_ps,
+               pin_ps / (period_ns * 1000.0), lat_words[n], slip_count[n]);
+      if (pin_ps > bound_ps)
+        fail($sformatf("lane %0d at phase %s: latency %0.0f ps over the bound of %0d cycles (%0.0f ps)",
+                       n, names[n], pin_ps, bound_cycles, bound_ps));
+    end
+  endfunction
+
+  task automatic phase_window(input string window, input string names [LANES], input logic [7:0] trim);
+    reset_latency();
+    wait_cycles(PHASE_WINDOW);
+    check_no_slip();
+    report_phase_window(window, names, trim);
+  endtask
+
+  // The lanes are held in reset while their forwarded clocks move to the new
+  // phases, then measured with trim 0 and again with the early lanes trimmed
+  task automatic phase_step(input real phases [LANES], input string names [LANES]);
+    int         early;
+    int         late;
+    logic [7:0] trim;
+
+    if (r_trim != 8'h00)
+      csr_write(ADDR_TRIM, 32'h0);
+    for (int n = 0; n < lanes_n; n++) begin
+      safe_point();
+      set_lane_reset(n, 1'b0);
+    end
+    for (int n = 0; n < lanes_n; n++) begin
+      set_phase(n, phases[n]);
+      lane_leads[n] = phases[n] < 0.0;
+      lane_rise_open[n] = 1'b0;
+    end
+    for (int n = 0; n < lanes_n; n++)
+      while (lane_rephase[n])
+        wait_cycles(1);
+    wait_cycles(16);
+    for (int n = 0; n < lanes_n; n++) begin
+      safe_point();
+      set_lane_reset(n, 1'b1);
+    end
+    wait_cycles(8);
+    wait_running(8'hFF);
+    wait_cycles(8);
+
+    phase_window("trim0", names, 8'h00);
+
+    // Lanes a cycle ahead of the latest take trim 1
+    early = NEVER;
+    late  = -NEVER;
+    for (int n = 0; n < lanes_n; n++) begin
+      if (alignment(n) < early)
+        early = alignment(n);
+      if (alignment(n) > late)
+        late = alignment(n);
+    end
+    if (late - early > 1)
+      fail($sformatf("lanes reach the buffer output %0d cycles apart", late - early));
+    trim = 8'h00;
+    for (int n = 0; n < lanes_n; n++)
+      if (alignment(n) < late)
+        trim[n] = 1'b1;
+    if (trim != 8'h00) begin
+      csr_write(ADDR_TRIM, {24'h0, trim});
+      wait_cycles(40);
+    end
+    for (int n = 0; n < lanes_n; n++)
+      if (alignment(n) != late)
+        fail($sformatf("lane %0d at phase %s reaches the buffer output at n + %0d after the trim, the latest lane at n + %0d",
+                       n, names[n], alignment(n), late));
+
+    phase_window("aligned", names, trim);
+  endtask
+
+  // Every lane visits the eight phases k T / 8, then the phases 10 and 5 ps
+  // either side of a core_clk edge. Each step sets all eight phases at once,
+  // so lanes on either side of an edge meet in the crossbar.
   task automatic run_phases();
-    real near [LANES] = '{-0.010, -0.006, -0.003, -0.002, 0.002, 0.003, 0.006, 0.010};
-    watchdog_cycles = 4000;
+    real   near [4] = '{-0.010, -0.005, 0.005, 0.010};
+    real   phases [LANES];
+    string names [LANES];
+    int    near_ps;
+    watchdog_cycles = 9000;
     noise_amp = 2;
     for (int v = 0; v < lanes_n; v++) begin
       set_channel(v, 0, v ^ 1, 1, 4, -1);
       set_channel(v, 1, (v + 2) % LANES, -2, 3, 1);
     end
-
-    // Eight phases spread over one period
     for (int n = 0; n < lanes_n; n++)
-      set_phase(n, (n + 0.5) / 8.0 * period_ns);
+      set_phase(n, n / 8.0 * period_ns);
     power_on();
     configure_from_channel(0);
-    reset_latency();
-    wait_cycles(300);
-    check_no_slip();
-    check_latency(8'hFF);
+
+    // Eight phases spread over one period
+    for (int k = 0; k < loop_8; k++) begin
+      for (int n = 0; n < lanes_n; n++) begin
+        phases[n] = ((n + k) % 8) / 8.0 * period_ns;
+        names[n]  = $sformatf("%0d/8", (n + k) % 8);
+      end
+      phase_step(phases, names);
+    end
 
     // Phases within 10 ps either side of a core_clk edge
-    for (int n = 0; n < lanes_n; n++)
-      set_phase(n, near[n]);
-    full_reset();
-    configure_from_channel(0);
-    reset_latency();
-    wait_cycles(300);
-    check_no_slip();
-    check_latency(8'hFF);
-    for (int n = 0; n < lanes_n; n++)
-      note($sformatf("lane %0d at %0.0f ps from a core_clk edge: word n reaches the buffer output at cycle n + %0d",
-                     n, near[n] * 1000.0, alignment(n)));
+    for (int k = 0; k < loop_4; k++) begin
+      for (int n = 0; n < lanes_n; n++) begin
+        phases[n] = near[(n + k) % 4];
+        near_ps   = int'(phases[n] * 1000.0);
+        if (near_ps > 0)
+          names[n] = $sformatf("+%0dps", near_ps);
+        else
+          names[n] = $sformatf("%0dps", near_ps);
+      end
+      phase_step(phases, names);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2383,6 +2544,50 @@ module xtc_tb;
     wait_cycles(30);
     if (alignment(3) != base)
       fail("lane 3 not realigned after the long reset");
+
+    scan_capture();
+  endtask
+
+  // Every reset held at its pin in scan capture (scan_mode 1, scan_en 0).
+  // The clock roots take scan_clk and the reset synchronizers are held
+  // released, so every lane runs on scan_clk, and with the coefficients
+  // cleared each detector output settles to its lane's soft samples. The
+  // model follows core_clk alone, so its checks stop for this step, which
+  // ends the run.
+  task automatic scan_capture();
+    localparam real SCAN_PERIOD_NS = 10.0;
+    localparam int  SCAN_SETTLE    = 32;
+    localparam int  SCAN_CYCLES    = 48;
+    int wrong [LANES];
+
+    safe_point();
+    set_core_reset(1'b0);
+    for (int n = 0; n < lanes_n; n++)
+      set_lane_reset(n, 1'b0);
+    wait_cycles(24);
+    checking = 1'b0;
+
+    safe_point();
+    scan_mode = 1'b1;
+    for (int n = 0; n < lanes_n; n++)
+      wrong[n] = 0;
+    for (int k = 0; k < SCAN_CYCLES; k++) begin
+      #(SCAN_PERIOD_NS / 2.0) scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0) scan_clk = 1'b0;
+      if (k >= SCAN_SETTLE)
+        for (int n = 0; n < lanes_n; n++)
+          if (det_pin[n] !== soft_pin[n])
+            wrong[n]++;
+    end
+    for (int n = 0; n < lanes_n; n++)
+      if (wrong[n] > 0)
+        fail($sformatf("scan capture with the resets held: lane %0d det differs from its soft samples in %0d of %0d scan_clk cycles (det 0x%0h)",
+                       n, wrong[n], SCAN_CYCLES - SCAN_SETTLE, det_pin[n][31:0]));
+    note($sformatf("scan capture: %0d scan_clk cycles with every reset held, detector outputs compared in the last %0d",
+                   SCAN_CYCLES, SCAN_CYCLES - SCAN_SETTLE));
+
+    safe_point();
+    scan_mode = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -3227,12 +3432,21 @@ module xtc_tb;
   initial begin : main
     real requested;
     int unsigned seed_arg;
+    int requested_bound;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed_arg))
       seed = seed_arg;
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("period_ns=%f", requested))
       period_ns = requested;
+
+    // A run may tighten the latency bound, never loosen it
+    if ($value$plusargs("bound_cycles=%d", requested_bound)) begin
+      if (requested_bound > BOUND_CYCLES)
+        fail($sformatf("bound_cycles=%0d is looser than the bound of %0d cycles", requested_bound, BOUND_CYCLES));
+      else
+        bound_cycles = requested_bound;
+    end
 
     // Idle pins and a model that starts in reset
     for (int n = 0; n < lanes_n; n++) begin
@@ -3244,6 +3458,8 @@ module xtc_tb;
       lane_nominal[n] = START_NS - period_ns;
       lane_last_rise[n] = 0.0;
       lane_next_rise[n] = 0.0;
+      lane_leads[n]   = 1'b0;
+      lane_rise_open[n] = 1'b0;
       lane_count[n]   = 0;
       zero_hold[n]    = 0;
       pin_word[n]     = '0;
