@@ -75,3 +75,4 @@ sim-phases: sim-phases-rtl sim-phases-verilator sim-phases-gates
 	$(PHASES_CHECK) $(PHASES)/gates.log --same-as $(PHASES)/rtl.log $(PHASES)/verilator.log \
 	    --source 'the gate-level run on the final netlists of both levels, with the kit cell models and no delays' \
 	    --same-source 'the RTL runs in the simulator and in Verilator' -o $(PHASES_TABLE)
+OWN_CHECKS += sim-phases
