@@ -1,7 +1,7 @@
 # ============================================================================
 # xtc_lane.toml : sign-off configuration of the lane level
 # ============================================================================
-include = "signoff/xtc_lane.limits.toml"
+include = ["signoff/xtc_lane.limits.toml", "signoff/xtc_lane.feeds.toml"]
 design  = "designs/xtc_lane.json"
 
 # ----------------------------------------------------------------------------

@@ -15,10 +15,13 @@ proc cell_area {master} {
 # Select banks
 # ----------------------------------------------------------------------------
 # A victim's select bank is the cone behind its xb_agg_in pins: the one-hot
-# select registers and the AND-OR trees. Each bank is held right under the
-# span of its victim's xb_agg_in pins, in a box as wide as that span and as
-# tall as the bank needs at half density, so that no wire runs back from a
-# bank to its victim. The placer keeps all other cells out of these boxes.
+# select registers and the AND-OR trees. Each bank is held in a band under
+# its victim lane, as wide as the lane and as tall as the bank needs at half
+# density, so that each crossbar tap drops straight down from its trunk over
+# the lane to the bank below it. Held
+# under the span of the xb_agg_in pins alone (21 um), a bank's 679 taps had
+# about 330 M7 tracks to drop on, and global routing overflowed there (run
+# record R10). The placer keeps all other cells out of these boxes.
 set bank_of [dict create]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     set victim_pins [get_pins [list u_lane$lane/xb_agg_in[*] u_lane$lane/xb_agg_valid_in[*]]]
@@ -44,14 +47,9 @@ dict for {name lanes} $bank_of {
 }
 
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-    set left  1e12
-    set right 0
-    foreach iterm [[$block findInst u_lane$lane] getITerms] {
-        if {![string match xb_agg_* [[$iterm getMTerm] getName]]} continue
-        set box [$iterm getBBox]
-        set left  [expr {min($left, [$box xMin])}]
-        set right [expr {max($right, [$box xMax])}]
-    }
+    set lane_box [[$block findInst u_lane$lane] getBBox]
+    set left  [expr {[$lane_box xMin] + [ord::microns_to_dbu 0.54]}]
+    set right [expr {[$lane_box xMax] - [ord::microns_to_dbu 0.54]}]
     set width  [ord::dbu_to_microns [expr {$right - $left}]]
     set height [snap_up [expr {$bank_area($lane) / $bank_density / $width}] $kit_row_height]
     set region [odb::dbRegion_create $block select_bank_$lane]

@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl : top supply mesh from the rails to M9
+# pdn.tcl : top supply mesh by region, rails to M9
 # ============================================================================
 # Sourced by floorplan.tcl after the macros and taps are placed.
 
@@ -8,20 +8,118 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+set pdn_block       [ord::get_db_block]
+set pdn_core_box    [$pdn_block getCoreArea]
+set pdn_core_left   [ord::dbu_to_microns [$pdn_core_box xMin]]
+set pdn_core_bottom [ord::dbu_to_microns [$pdn_core_box yMin]]
+set pdn_core_top    [ord::dbu_to_microns [$pdn_core_box yMax]]
+
+set lane_boxes {}
+foreach inst [$pdn_block getInsts] {
+    if {[[$inst getMaster] getName] eq $lane_cell} {
+        set box [$inst getBBox]
+        lappend lane_boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+        set lane_south [ord::dbu_to_microns [$box yMin]]
+        set lane_north [ord::dbu_to_microns [$box yMax]]
+    }
+}
+set lane_boxes [lsort -real -index 0 $lane_boxes]
+
 # ----------------------------------------------------------------------------
 # Core mesh
 # ----------------------------------------------------------------------------
-# The rails join M5 straps in the rows. M6 runs over the lanes and reaches
-# their M5 supply pins, and M7 to M9 carry the current along the long die to
-# the M9 pins, where the supply enters.
+# M9 is fed along its length, so the current flows down from it. M8 and M9
+# carry no signal and are as wide as the kit allows. The M8 pitch keeps the
+# 1 um spacing of the deck between wide straps of the two nets.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 5.40  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.80 -offset 1.500
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.60 -offset 3.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 21.60 -offset 6.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch 43.20 -offset 10.00
+add_pdn_stripe -grid core -layer M8 -width 2.000 -pitch 6.48  -offset 6.000
+add_pdn_stripe -grid core -layer M9 -width 2.000 -pitch 10.80 -offset 10.00
+
+# ----------------------------------------------------------------------------
+# M6 by region
+# ----------------------------------------------------------------------------
+# The south strip keeps a strap of each net every 10.8 um, since a denser
+# grid overflowed its routes (run record R07). Over the lane row the crossbar
+# trunks take 776 of the M6 tracks, and the straps are interleaved through
+# them instead: one of each net every 2.7 um, 1.35 um apart, at the kit's
+# 0.16 um step of width, which leaves 34 free tracks a period. Straps of
+# 0.288 um left the global routes short of tracks there (run record R10). Every lane supply pin then meets a
+# strap of its net every 2.7 um, the channel stacks get M6 landings as
+# often, and each group of trunks has a strap on either side.
+proc m6_strap {y net width} {
+    global pdn_core_bottom
+    add_pdn_stripe -grid core -layer M6 -width $width -pitch 10.0 \
+        -offset [expr {$y - $pdn_core_bottom}] -number_of_straps 1 -nets $net
+}
+
+set m6_strip_first [expr {$pdn_core_bottom + 1.5}]
+for {set y $m6_strip_first} {$y + 0.5 < $lane_south} {set y [expr {$y + 10.8}]} {
+    m6_strap $y VSS 0.288
+    if {$y + 5.9 < $lane_south} {
+        m6_strap [expr {$y + 5.4}] VDD 0.288
+    }
+}
+
+set m6_lane_pitch 2.7
+set m6_lane_periods [expr {int(floor(($lane_north - $lane_south) / $m6_lane_pitch))}]
+for {set period 0} {$period < $m6_lane_periods} {incr period} {
+    set base [expr {$lane_south + $period * $m6_lane_pitch}]
+    m6_strap [expr {$base + 0.675}] VSS 0.160
+    m6_strap [expr {$base + 2.025}] VDD 0.160
+}
+
+m6_strap [expr {$lane_north + 1.6}] VDD 0.288
+m6_strap [expr {$lane_north + 4.3}] VSS 0.288
+
+# ----------------------------------------------------------------------------
+# Local straps
+# ----------------------------------------------------------------------------
+# Each channel holds about 776 crossbar repeaters spread over the lane row
+# (crossbar_trunks.tcl). Their rails take M5 straps every 0.54 um across the
+# channel, and M7 pairs over it take the current up to M8. Each SRAM feeds
+# its 2 mW from M4 bars, which take M5 every 1.08 um and M7 pairs over the
+# column. These straps lie on the lattice of the core straps, half a pitch
+# to a net, so that no strap of one net comes near one of the other.
+proc lattice_straps {layer width first step skip left right cut_low cut_high {pairs 0}} {
+    global pdn_core_left local_straps
+    set index [expr {int(ceil(($left - $pdn_core_left - $first) / $step))}]
+    while {1} {
+        set centre [expr {$pdn_core_left + $first + $index * $step}]
+        if {$centre > $right} break
+        if {$index % $skip != 0 && (!$pairs || $index % 4 < 2)} {
+            set net [expr {$index % 2 == 0 ? "VSS" : "VDD"}]
+            add_pdn_stripe -grid core -layer $layer -width $width -pitch 100.0 \
+                -offset [expr {$centre - $pdn_core_left}] -number_of_straps 1 -nets $net
+            lappend local_straps [list $layer $centre $cut_low $cut_high]
+        }
+        incr index
+    }
+}
+
+# M5 centres lie 0.3 um plus multiples of 0.54 from the core's west edge,
+# the core's own straps on every fifth, and M7 centres 3.0 um plus multiples
+# of 1.08, the core's on every tenth.
+set local_straps {}
+for {set lane 0} {$lane < [llength $lane_boxes] - 1} {incr lane} {
+    set east   [lindex $lane_boxes $lane 1]
+    set west   [lindex $lane_boxes [expr {$lane + 1}] 0]
+    set middle [expr {($east + $west) / 2.0}]
+    lattice_straps M5 0.120 0.300 0.54 5 [expr {$middle - 4.0}] [expr {$middle + 4.0}] \
+        0.0 [expr {$lane_south - 1.08}]
+    lattice_straps M7 0.544 3.000 1.08 10 [expr {$middle - 3.3}] [expr {$middle + 3.3}] \
+        0.0 $lane_south
+}
+
+foreach inst [$pdn_block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_cell} continue
+    set box [$inst getBBox]
+    lattice_straps M7 0.544 3.000 1.08 10 [expr {[ord::dbu_to_microns [$box xMin]] + 1.0}] \
+        [expr {[ord::dbu_to_microns [$box xMax]] - 1.0}] [ord::dbu_to_microns [$box yMax]] $pdn_core_top 1
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -41,8 +139,64 @@ add_pdn_connect -grid lanes -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------------
-# The SRAMs' supply bars run on M4 under the core's M5 straps
-define_pdn_grid -name srams -macro -cells $sram_cell -voltage_domains CORE -halo {1.08 0.54}
+# Over each SRAM, M5 straps of its own come every 1.08 um and keep 1 um from
+# either edge, where the signal pins are.
+define_pdn_grid -name srams -macro -cells $sram_cell -voltage_domains CORE -halo {1.08 0.27}
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -pitch 2.16 -offset 1.080 -number_of_straps 7
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# Local straps cut
+# ----------------------------------------------------------------------------
+# The channel straps stop at the lane row, and the SRAM column straps end at
+# the SRAMs' top edge, vias and all: over the lanes their M7 is the taps'. Run through the
+# strip, their via stacks to the rails took the M2 to M4 tracks of its
+# east-west routes and global routing overflowed (run record R09). A via
+# stack to the rails leaves pads on M3 and M4.
+set cut_vias {M5 {M2 M3 M4 M5} M7 {M6 M7}}
+set cut_pads {M5 {M3 M4} M7 {}}
+set cut 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$pdn_block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            set x      [ord::dbu_to_microns [$box xCenter]]
+            set y      [ord::dbu_to_microns [$box yCenter]]
+            set y_low  [ord::dbu_to_microns [$box yMin]]
+            set y_high [ord::dbu_to_microns [$box yMax]]
+            if {[$box isVia]} {
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                set via_layer [[$via getBottomLayer] getName]
+            } else {
+                set box_layer [[$box getTechLayer] getName]
+            }
+            foreach strap $local_straps {
+                lassign $strap layer centre cut_low cut_high
+                if {[$box isVia]} {
+                    if {$via_layer ni [dict get $cut_vias $layer] || abs($x - $centre) > 0.15
+                        || $y < $cut_low || $y > $cut_high} continue
+                } elseif {$box_layer in [dict get $cut_pads $layer]} {
+                    if {abs($x - $centre) > 0.15 || $y < $cut_low || $y > $cut_high} continue
+                } elseif {$box_layer eq $layer} {
+                    if {abs($x - $centre) > 0.01 || $y_high <= $cut_low || $y_low >= $cut_high} continue
+                    foreach {piece_low piece_high} [list $y_low $cut_low $cut_high $y_high] {
+                        if {$piece_high - $piece_low > 0.5} {
+                            odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] \
+                                [ord::microns_to_dbu $piece_low] [$box xMax] \
+                                [ord::microns_to_dbu $piece_high] [$box getWireShapeType]
+                        }
+                    }
+                } else {
+                    continue
+                }
+                odb::dbSBox_destroy $box
+                incr cut
+                break
+            }
+        }
+    }
+}
+puts "pdn: $cut local strap shapes and vias cut"
+puts [format "pdn: M6 over the lane row, %d periods of %.2f um" $m6_lane_periods $m6_lane_pitch]

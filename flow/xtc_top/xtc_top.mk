@@ -207,3 +207,12 @@ top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/synth.v
 	  echo "top-signoff: another whole sign-off run is going, waiting"; sleep 60; \
 	done
 	signoff run signoff/xtc_top.toml
+
+# ----------------------------------------------------------------------------
+# Lane feeds
+# ----------------------------------------------------------------------------
+# The lane's sign-off feeds it where the top's M6 straps cross its supply
+# pins, so the committed list follows the top's floorplan.
+.PHONY: lane-feeds
+lane-feeds: $(TOP_BUILD)/floorplan.def scripts/lane_feeds.py
+	$(PYTHON) scripts/lane_feeds.py --top-def $< --lane-lef views/xtc_lane/xtc_lane.lef -o signoff/xtc_lane.feeds.toml
