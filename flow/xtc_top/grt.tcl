@@ -44,14 +44,36 @@ foreach net [[ord::get_db_block] getNets] {
         lappend spine_nets [$net getName]
     }
 }
-set ::net_layers [dict create M6-M7 $spine_nets]
+# The trunks' roots keep to M6 and M7 as well, so that a root climbs over
+# its lane from the lane's pin to the trunk's track. Left free, a root may
+# run along the strip to the channel at the same length. The spans stay
+# free: kept to M6 and M7, or to M5 to M7, their drops crowded the strip's
+# upper layers and slowed the spans on global routes (run record R10).
+set ::net_layers [dict create M6-M7 [concat $spine_nets $trunk_roots]]
 flow_hook net_layers
 
 # At full capacity the global routes left 7,500 tracks over what detailed
 # routing can fill around the SRAMs and lane pins of lanes 3 and 4, and the
 # detailed router stalled there at about 250 violations. Keeping 15% of
 # every layer in hand brings that to 5,600 with no overflow.
-set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M2-M5 0.15
+set_global_routing_layer_adjustment M7 0.15
+
+# Over the lane row M6 holds the trunks, one a track on about 70% of the
+# tracks that the straps leave. There it keeps its full capacity, since a
+# cut of 15% left the band short of tracks and the global routes staircased
+# up and down the lanes (run record R10). The strip and the north channel
+# keep 15% in hand.
+set_global_routing_layer_adjustment M6 0.0
+set grt_die [ord::get_db_block]
+set grt_die_box [$grt_die getDieArea]
+set grt_lane_box [[$grt_die findInst u_lane0] getBBox]
+set grt_right [ord::dbu_to_microns [$grt_die_box xMax]]
+set grt_top   [ord::dbu_to_microns [$grt_die_box yMax]]
+set grt_row_low  [ord::dbu_to_microns [$grt_lane_box yMin]]
+set grt_row_high [ord::dbu_to_microns [$grt_lane_box yMax]]
+set_global_routing_region_adjustment [list 0 0 $grt_right $grt_row_low] -layer M6 -adjustment 0.15
+set_global_routing_region_adjustment [list 0 $grt_row_high $grt_right $grt_top] -layer M6 -adjustment 0.15
 set guides [file join $reports grt.guide]
 if {[catch {global_route -congestion_report_file [file join $reports grt_congestion.rpt] \
                 -guide_file $guides -verbose} message]} {
