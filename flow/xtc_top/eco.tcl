@@ -27,6 +27,15 @@ allow_hold_cells
 report_top_stage eco_start
 
 # ============================================================================
+# Root buffers
+# ============================================================================
+# The roots of the higher trunks climb up to 90 um over their lane and run
+# both ways along M6, which the lane's own output buffer drove with up to
+# 480 ps of slew at the first repeaters (run record R10). The hops from
+# those lanes cross fewer channels and have the margin for a buffer.
+source flow/xtc_top/root_buffers.tcl
+
+# ============================================================================
 # Crossbar trunks free for sizing
 # ============================================================================
 # On extracted wires the hops still missed by up to 50 ps, each channel's
