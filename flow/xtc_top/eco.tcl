@@ -110,6 +110,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # nets that go round and undoes rounds that lose
 flow_hook routed_repair
 
+# Roots still over the slew limit
+source flow/xtc_top/root_split.tcl
+
 # Hold padding on the lanes' scan inputs
 source flow/xtc_top/scan_hold.tcl
 

@@ -141,7 +141,7 @@ top-route: $(TOP_BUILD)/route.odb
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb $(TOP_LATER) flow/xtc_top/eco.tcl flow/xtc_top/root_buffers.tcl \
-                        flow/xtc_top/scan_hold.tcl FORCE
+                        flow/xtc_top/root_split.tcl flow/xtc_top/scan_hold.tcl FORCE
 	@$(STAMP)
 
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def &: $(TOP_BUILD)/eco.stamp
