@@ -30,7 +30,8 @@ The findings are listed in the following table.
      - Eight entries with a 3-bit Gray pointer. Start rule and window on the synchronized distance
        with the lag counted. Slip as a pulse to a sticky flag in the register file, cleared by
        software.
-     - ``phases`` (eight phases and phases within 10 ps of a ``core_clk`` edge), ``slip``
+     - ``phases`` (every lane through the eight phases k T/8 and 10 and 5 ps either side of a
+       ``core_clk`` edge, on the RTL and on the final netlists of both levels), ``slip``
    * - R2
      - Two lanes launching 10 ps apart across a ``core_clk`` edge reach ``eb_q`` a cycle apart, so
        a victim pairs word n with aggressor word n + 1, 48 UI from every tap, and nothing flags it.
@@ -80,9 +81,10 @@ The findings are listed in the following table.
        in RVT and fails by 50 to 90 ps with 100 ps of skew between the lanes.
      - medium
      - An 800 ps budget with LVT repeaters and select cells, one-hot selects in each slice, and at
-       most 50 ps of skew between any two lanes' crossbar registers.
-     - flat timing of the hops between lanes 0 and 7 at SS and FF on the routed design, and the
-       skew script on the crossbar registers
+       most 50 ps of skew between any two lanes' crossbar registers. The planned clock arrivals of
+       the closure revision replace the 50 ps figure (R11).
+     - flat timing of the hops between lanes 0 and 7 at SS and FF on the routed design, and
+       ``check-clocks`` on the crossbar registers against the planned arrivals
    * - R9
      - A count of sign agreements is never negative, so a coefficient could only rise.
      - minor
@@ -155,3 +157,83 @@ specification as the following table shows.
        sign-off port rule does. The integrator clocks the detector with the same insertion, which
        the integration notes give for each corner once the tree is built.
      - sign-off port budgets of ``laneN_det``
+
+3 Review of the Closure Revision
+================================
+
+The first full layout (runs R08 and R09) met timing at both levels but left the top's static drop
+far over its share and the crossbar hop with almost no slack. The revision that followed, the
+crossbar trunks, repeater stacks, grid and feed of the Sourwood-XTC Specification (sections 8.5,
+8.6 and 9.3), was reviewed once more against the requirements and the whole plan, reading for its
+failures across the design. Each finding below was shown with a failing case. The layout that
+carries the fixes is recorded in run record R10.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 29 13 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - R10
+     - The 776 trunks take about 50 um of the 92.88 um of M6 over a lane. With straps only where
+       the trunks allow, no M6 strap crosses the trunk band, so a stack's M5 and M7 straps meet
+       only at the band's ends. At half of R08's 5.7 mW a channel a stack drops about 2.5% on its
+       own, and the lanes' M5 pins, with no crossing over 50 um, about 3.3%, against shares of
+       2.0% and 1.0%.
+     - high
+     - M6 is allotted by track before routing. Each trunk takes a track of its own among the 1,164
+       that keep clear of the supply straps, and the straps over the lane row (0.16 um, one of
+       each net every 2.7 um) interleave with the trunks. The grid is dense by region over the
+       stacks and the SRAM columns. The lane is judged fed at the 544 VDD and 528 VSS crossings of
+       these straps with its M5 pins.
+     - Fix built. With this feed a sign-off run of the lane's ``ir`` group alone gave 0.40% on
+       VDD and 0.38% on VSS before the lane's whole run. The drop of each rail is given in the
+       README's targets table.
+     - run record R10, the drop of each rail in the sign-off of both levels, the lane's whole
+       sign-off fed at the crossings, ``check-ir`` for the sum
+   * - R11
+     - The planned early and late crossbar groups would be built in the lane's own tree below
+       the scan multiplexer, so they would act in shift mode too. With about 20 ps of offset
+       each, still about 12 ps at FF, a 15 ps scan link into a late register fails hold by about
+       5 ps, as does every link out of an early one. Decisions from an early register to the
+       snapshot lose hold in functional mode.
+     - high
+     - No clock offsets are built, because the trunk plan closes the hop. Every group's planned
+       arrival is nominal (Sourwood-XTC Specification, section 5.1), and the measured arrivals
+       are compared with these in place of the 50 ps lane-to-lane figure. The lane's chains keep
+       their stitching. Hold is still checked flat at SS and FF in both modes.
+     - Does not arise, since no register is clocked early or late.
+     - ``check-clocks`` against the planned arrivals, flat hold at SS and FF in both modes, the
+       lane's whole sign-off, ``check-shares`` for the hold-buffer area
+   * - R12
+     - Trunks on adjacent tracks run through up to seven 96 um spans with random decisions. About
+       two thirds of their 0.176 fF/um is to the neighbours, so opposite switching on both sides
+       adds about 10 ps a span, some 70 ps from lane 0 to lane 7 against R09's +0.2 ps of flat
+       slack, which grounded parasitics hide. Same-direction switching speeds the adjacent hops and
+       takes from their hold.
+     - high
+     - The repeater (``BUFx12f``) is chosen from a one-trunk study with both neighbours
+       switching. The hops from lane 0 to 7 and 7 to 0 are timed at SS with the trunks' coupling
+       doubled, and the adjacent hops' hold at FF with it removed.
+     - Fix built in part. The long trunks sit on the lowest tracks, beside each other, since
+       their taps' drops decided the hop (run record R10); they are not interleaved with
+       middle-lane trunks. A miss of the coupling check is listed as a weakness with its figure.
+     - ``check-coupling``, and the one-trunk study in run record R10
+   * - R13
+     - The requirements fix the outline at RTL freeze, and 12 um channels would take the top from
+       772.4 to 783.8 um. The fallback of about 660 buffers (210 um2) in each lane would take an
+       unchanged lane to about 61% utilization against 58%.
+     - medium
+     - Both outlines stay as frozen (the top 772.416 x 137.970 um with 10.368 um channels, the
+       lane 85.968 x 92.880 um) and are locked as goals on die area in both levels' limits (lane
+       7,985 um2, top 106,571 um2). The repeaters stay in the channels, so the fallback is not
+       taken. Lane utilization is the placed cell area before the clock tree over the core area,
+       and the final figure is reported beside it.
+     - Closed, both outlines unchanged.
+     - the die-area goals in the sign-off of both levels, ``check-shares`` for lane utilization

@@ -8,30 +8,33 @@ Sourwood-XTC Integration Notes
 Sourwood-XTC is one octal's receive crosstalk canceller. The chip places 64 copies of ``xtc_top``,
 one under each SerDes octal, with the north edge facing the octal's eight DSP tiles. Each copy holds
 eight copies of the hardened lane partition ``xtc_lane``. The functional description is the
-specification, and the ports and registers are given in the interface document.
+specification, and the ports and registers are given in the interface document. The top measures
+772.416 x 137.970 um and the lane 85.968 x 92.880 um.
 
 2 Hand-off Views
 ================
 
-``make handoff`` collects the views below into ``build/handoff/``, once both levels have passed a
-whole sign-off run. The netlists and parasitics are the ones that sign-off extracted from the final
-layouts.
+``make handoff`` collects the views below into ``build/handoff/`` from the layouts that the last
+whole sign-off run of each level judged, and refuses a file that run did not judge. Its manifest
+gives each file's checksum and the commit it came from, and each level's ``signoff.txt`` gives the
+verdict of that run and its open items.
 
-=====================================  ================================================
+=====================================  ===========================================================
 View                                   Files
-=====================================  ================================================
+=====================================  ===========================================================
 Layout                                 ``xtc_top.gds`` (lanes and SRAMs merged), ``xtc_lane.gds``
-Netlists                               ``xtc_top.v``, ``xtc_lane.v`` (scan stitched)
+Netlists                               ``xtc_top.v``, ``xtc_lane.v``, as sign-off timed them
 Parasitics                             ``*_SS.spef``, ``*_TT.spef``, ``*_FF.spef`` per level
 Lane abstract and timing               ``xtc_lane.lef``, ``xtc_lane_SS.lib``, ``_TT.lib``, ``_FF.lib``
-Constraints                            ``xtc_top.func.sdc``, ``xtc_top.shift.sdc`` and the lane's
+Constraints                            ``*.func.sdc`` and ``*.shift.sdc`` per level, every delay
+                                       resolved, in ps and fF
+Pins                                   ``*_pins.tsv`` per level
 Capture table                          ``capture_table.rst``, per lane and corner
-=====================================  ================================================
+=====================================  ===========================================================
 
-The constraints take their port delays from the mean clock arrival at the port registers through
-the ``at_mean_arrival`` procedure of the sign-off tool's SDC helper, which they source. A chip-level
-timing run without that helper needs the resolved delays, which ``write_sdc`` gives from the final
-database.
+The project's own constraints take their port delays from the mean clock arrival at the port
+registers. The hand-off copies are written from the final netlists with those delays resolved, so
+a chip-level timing run needs no helper.
 
 3 Clocks
 ========
@@ -44,20 +47,49 @@ Clock           Period        Integration requirement
 ``core_clk``    0.9033 ns     from the octal PLL, locked to lane 0's recovered clock; north centre
 ``laneN_clk``   0.9033 ns     forwarded with lane N's bundle, any phase; centre of the bundle's pins
 ``axi_clk``     1.8066 ns     ``core_clk`` divided by two, rising edges aligned with ``core_clk``
-``scan_clk``    10 ns         shift mode only
+``scan_clk``    10 ns         shift and scan capture only
 ==============  ============  =====================================================================
 
 The detector outputs are timed against the mean ``core_clk`` arrival at the ``det_q`` registers,
 with 360 ps of output delay. The detector's capture clock must therefore be built with the same
-insertion from the ``core_clk`` pin as the block's own tree, which the sign-off report of the top
-gives per corner (figure ``clock_arrival_core_clk_func_CORNER_ns``). A detector clocked in phase with
-the ``core_clk`` pin itself would see data up to one insertion delay late.
+insertion from the ``core_clk`` pin as the block's own tree. The table below gives that insertion
+and the arrivals at the lanes' pins from the top's sign-off run of the released layout.
+
+==========================================  ==========  ==========  ==========
+Figure                                      SS          TT          FF
+==========================================  ==========  ==========  ==========
+``core_clk`` insertion to the ``det_q``     485.0 ps    384.1 ps    328.6 ps
+registers, mean (sign-off)
+``core_clk`` arrival at every register,     505.8 to    \-          341.9 to
+flat timing                                 537.5 ps                365.9 ps
+``laneN_clk`` pin to capture registers,     254.8 to    \-          153.7 to
+flat timing                                 256.0 ps                154.2 ps
+==========================================  ==========  ==========  ==========
 
 The lane bundles are captured on the next rising edge of their own forwarded clock, with data
 changing 80 to 380 ps after that edge at the pins. ``axi_clk`` is timed as a synchronous clock, so
 its divider must keep its rising edges within the block's clock uncertainty of ``core_clk``.
 
-4 Bring-up
+4 Scan
+======
+
+The top has 68 chains, each from ``scan_in[i]`` to ``scan_out[i]``, shifted on ``scan_clk`` with
+``scan_mode`` and ``scan_en`` at 1. Chains 0 to 63 pass through the lanes' eight chains in lane
+order, and chains 64 to 67 hold the top's own flip-flops.
+
+==================  ==============  =============================================================
+Chains              Flip-flops      Contents
+==================  ==============  =============================================================
+8 N + 0 to 8 N + 4  864 or 865      lane N's ``laneN_clk`` registers (capture and elastic buffer)
+8 N + 5 to 8 N + 7  929 or 930      lane N's ``core_clk`` registers
+64, 65, 66          878, 878, 877   the top's registers
+67                  89              the top's registers
+==================  ==============  =============================================================
+
+The scan flip-flops have only an inverted output, so a chain inverts where it passes an odd number
+of them. The shift simulation of the final netlists gives each chain's length and inversion.
+
+5 Bring-up
 ==========
 
 The resets are asynchronous at the pins and active low. Their minimum lengths are 16 ``core_clk``
@@ -69,7 +101,7 @@ lanes, find each lane's word trim by the procedure in the specification's elasti
 set the crossbar selects and enables, and clear FREEZE. Each lane reset repeats the trim search for
 that lane.
 
-5 Power
+6 Power
 =======
 
 Supplies are ``VDD`` and ``VSS``. The lane carries its supply pins on M5, and the top's mesh joins
@@ -78,13 +110,26 @@ per rail is shared as 1.0% inside the lane and 2.0% at the top. The SRAMs are co
 an estimate, since the kit's macro view carries no power data.
 
 The top's drop is judged with each of its M9 straps fed along its whole length, so the chip's grid
-must join every strap. With that feed the top drops 7.6% on VDD and 8.2% on VSS at the crossbar
-repeaters in the lane channels (runs R08 and R09), well over its share, and the SRAMs and the lanes'
-supply pins are over it too. Three attempts within this outline missed it (R07, R09). This is
-open, and the chip's grid over the block should be planned for the drop as measured.
+must join every strap. The lane's drop is judged with the lane fed at the 544 (VDD) and 528 (VSS)
+points where the top's M6 straps cross its M5 supply pins. The drops of the released layouts are
+given below.
 
-6 Status
+======================================  ===========  ===========  ==========
+Level                                   VDD          VSS          Share
+======================================  ===========  ===========  ==========
+Top, fed along its M9 straps            2.22%        2.11%        2.0%
+Lane, fed at the top's M6 crossings     0.40%        0.38%        1.0%
+Both added                              2.62%        2.50%        3%
+======================================  ===========  ===========  ==========
+
+The top's drop is over its share, with its worst point inside lane 0. The chip's grid over the
+block should be planned for the drop as measured.
+
+7 Status
 ========
 
-The block is not signed off. The README's targets table lists every measured figure with the run
-that gave it, and ``signoff/pending`` lists every open sign-off item with its cause.
+The lane is signed off, and the top ends its sign-off with its static drop open, as the table of
+section 6 gives it. With the crossbar trunks' coupling doubled, the hops between lanes 0 and 7 miss
+setup by up to 229 ps at SS, while as extracted they meet by 4.1 ps or more. The README's targets
+table lists every measured figure with the run that gave it, and ``signoff/pending`` lists every
+open item with its cause.
