@@ -243,11 +243,18 @@ middle-lane trunks, since their taps' drops decided the hop. It stands as a list
 spacing rule that kept a free track beside the trunks of lanes 0 and 7 left the detailed router
 with 190,942 violations, and was not kept.
 
+The lane's drc group ran with two further draws (``--seed 2`` and ``--seed 3``, each in its own
+folder): both passed, each on 36 of the lane's 90 windows, with 12,459 and 12,781 markers in rules
+that stock blocks break too, which sign-off does not judge; which windows each draw took was not
+extracted. The lane's release run (``--release``) ended SIGNOFF PASS with 28 checks passed, its
+record check on all 17 figures.
+
 6. Not run here
 ===============
 
-- The top's release run, which fails on any open item; the lane's release run is recorded in the
-  release notes.
+- The top's release run, which fails on any open item.
+- The top's drc group with two further draws was started after its sign-off and had not ended
+  when this record was written.
 - ``make signoff`` and ``make handoff`` from a clean checkout of the final commit.
 - A denser M7 grid over the lanes for the remaining drop, and a repeater bank inside the lanes (the
   plan's fallback), which changes the lane's ports.

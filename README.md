@@ -55,7 +55,7 @@ Open (each in `signoff/pending`):
 - Crossbar hop with the trunks' coupling doubled: -182.8 ps (lane 0 to 7) and -229.0 ps (lane 7 to
   0) at SS in flat timing (`check-coupling`), a listed weakness; as extracted the hops meet by
   +31.2 and +4.1 ps, short of the +15 ps aimed at for the second.
-- Release: the lane's release run is recorded in doc/release.rst; the top's was not run, since an
+- Release: the lane's release run ends SIGNOFF PASS (doc/release.rst); the top's was not run, since an
   open item fails it by definition. `make signoff` and `make handoff` from a clean checkout of this
   commit were not run in this session.
 
