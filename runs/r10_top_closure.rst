@@ -253,8 +253,8 @@ record check on all 17 figures.
 ===============
 
 - The top's release run, which fails on any open item.
-- The top's drc group with two further draws was started after its sign-off and had not ended
-  when this record was written.
+- The top's drc group with two further draws: both were started after its sign-off and stopped
+  unfinished, about 40 minutes in, to land the work; neither reported.
 - ``make signoff`` and ``make handoff`` from a clean checkout of the final commit.
 - A denser M7 grid over the lanes for the remaining drop, and a repeater bank inside the lanes (the
   plan's fallback), which changes the lane's ports.

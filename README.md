@@ -43,7 +43,7 @@ Closed:
   configuration), and a better test for the top's scan-mode mutant survivor ([tb/mutants.rst](tb/mutants.rst)).
 - Hand-off folder for the octal integrator (`make handoff`), built from the layouts that the R10
   sign-off runs judged.
-- CI (`.ci/run`) on a clean clone: 6 passed, 0 failed (commit ec0609e, 17 minutes; later commits change the top's repair stage, documents and records only).
+- CI (`.ci/run`) on a clean clone of commit 70a67f9 with an empty HOME: 6 passed, 0 failed, 25 minutes; the later commit changes documents only.
 
 Open (each in `signoff/pending`):
 - Static IR drop of the top: 2.22% on VDD and 2.11% on VSS against its 2% share (R10), down from
