@@ -694,6 +694,16 @@ These crossings are listed in an include of the lane's sign-off configuration, g
 top's floorplan and the lane's abstract, and the lane's whole sign-off runs with it. The sum is
 judged in section 9.5.
 
+At the top the lane is read as its abstract, and the drop analysis draws a hardened block's power
+at the middle of each of its supply shapes. The abstract therefore gives each M5 supply stripe as
+one shape for each top M6 strap of its net that crosses it (34 on VDD and 33 on VSS a stripe, cut
+halfway between crossings), so that the lane's current enters the top's grid at the crossings,
+spread over the lane's height as its cells draw it. With one shape a stripe, the whole lane's
+current entered at mid-height, through the two straps there (run R11). The metal is the same
+either way; the generator (``scripts/lane_abstract.py``) takes the straps' pitch and offsets from
+the lane's make file, and the feed generator fails unless each shape holds exactly one crossing of
+the top's floorplan.
+
 9 Sizes and Margins
 ===================
 

@@ -39,7 +39,8 @@ write_timing_model -library_name xtc_lane_$corner -cell_name xtc_lane \
     [file join $views xtc_lane_$corner.lib]
 
 # The lane routes on M1 to M5, so the abstract blocks those layers over the
-# whole lane and leaves the top its M6 and M7.
+# whole lane and leaves the top its M6 and M7. scripts/lane_abstract.py then
+# writes xtc_lane.lef from it, with a supply shape for each top strap.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers [file join $views xtc_lane.lef]
+    write_abstract_lef -bloat_occupied_layers [file join $views xtc_lane.abstract.lef]
 }

@@ -169,7 +169,19 @@ $(LANE_BUILD)/views/xtc_lane_%.lib: export VIEW_DIR    = views
 $(LANE_BUILD)/views/xtc_lane_%.lib: $(LANE_BUILD)/final.odb flow/xtc_lane/views.tcl $(LANE_SDC)
 	$(call layout_view,flow/xtc_lane/views.tcl,$(LANE_BUILD)/logs/views_$*.log)
 
-$(LANE_BUILD)/views/xtc_lane.lef: $(LANE_BUILD)/views/xtc_lane_SS.lib
+$(LANE_BUILD)/views/xtc_lane.abstract.lef: $(LANE_BUILD)/views/xtc_lane_SS.lib
+
+# The top's M6 straps over the lane row (flow/xtc_top/pdn.tcl): one of each
+# net every 2.7 um, VSS 0.675 um and VDD 2.025 um above the lane's origin.
+# The abstract gives each M5 supply stripe a shape for each strap that crosses
+# it, so that a solver draws the lane's current along the stripe, not at its
+# middle; lane_feeds.py fails if the top's straps and these shapes disagree.
+LANE_STRAP_PITCH   := 2.7
+LANE_STRAP_OFFSETS := VSS=0.675 VDD=2.025
+
+$(LANE_BUILD)/views/xtc_lane.lef: $(LANE_BUILD)/views/xtc_lane.abstract.lef scripts/lane_abstract.py
+	$(PYTHON) scripts/lane_abstract.py $< -o $@ --pitch $(LANE_STRAP_PITCH) \
+	    $(LANE_STRAP_OFFSETS:%=--strap %)
 
 lane-views: $(LANE_VIEW_CORNERS:%=$(LANE_BUILD)/views/xtc_lane_%.lib) $(LANE_BUILD)/views/xtc_lane.lef
 
