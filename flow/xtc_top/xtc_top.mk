@@ -198,6 +198,22 @@ $(TOP_BUILD)/reports/power_sources.toml: $(TOP_BUILD)/final.odb flow/xtc_top/ir.
 
 top-ir: $(TOP_BUILD)/reports/power_sources.toml
 
+# The routed top's drop as sign-off reads it (the lane as its abstract), from
+# the power of a sign-off run's ir scripts: an analysis, not a sign-off. Copy
+# build/signoff/xtc_top/ir elsewhere first, since every run empties it.
+TOP_IR_WATTS ?= build/signoff/xtc_top/ir
+TOP_IR_OUT   ?= $(TOP_BUILD)/ir_abstract
+.PHONY: top-ir-abstract
+top-ir-abstract: $(TOP_BUILD)/final.def scripts/ir_abstract.tcl scripts/ir_worst.py
+	@rm -rf $(TOP_IR_OUT); pids=; for net in VDD VSS; do \
+	  IR_DEF=$< IR_NET=$$net IR_OUT=$(TOP_IR_OUT) IR_WATTS=$(TOP_IR_WATTS)/$$net.tcl \
+	  IR_LEFS="$(shell tclsh flow/common/libs.tcl LEF "$(TOP_FLAVOURS)") $(SRAM_LEF) $(abspath $(LANE_LEF))" \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/ir_abstract.tcl \
+	    > $(TOP_IR_OUT).$$net.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || { echo "top-ir-abstract: a run failed"; exit 1; }; done
+	@grep -h "Percentage drop" $(TOP_IR_OUT).VDD.log $(TOP_IR_OUT).VSS.log
+	$(PYTHON) scripts/ir_worst.py $(TOP_IR_OUT)
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
