@@ -179,7 +179,9 @@ $(LANE_BUILD)/views/xtc_lane.abstract.lef: $(LANE_BUILD)/views/xtc_lane_SS.lib
 LANE_STRAP_PITCH   := 2.7
 LANE_STRAP_OFFSETS := VSS=0.675 VDD=2.025
 
-$(LANE_BUILD)/views/xtc_lane.lef: $(LANE_BUILD)/views/xtc_lane.abstract.lef scripts/lane_abstract.py
+$(LANE_BUILD)/place_views/xtc_lane.abstract.lef: $(LANE_BUILD)/place_views/xtc_lane_SS.lib
+
+$(LANE_BUILD)/%/xtc_lane.lef: $(LANE_BUILD)/%/xtc_lane.abstract.lef scripts/lane_abstract.py
 	$(PYTHON) scripts/lane_abstract.py $< -o $@ --pitch $(LANE_STRAP_PITCH) \
 	    $(LANE_STRAP_OFFSETS:%=--strap %)
 
@@ -191,7 +193,7 @@ $(LANE_BUILD)/place_views/xtc_lane_%.lib: export VIEW_DIR    = place_views
 $(LANE_BUILD)/place_views/xtc_lane_%.lib: $(LANE_BUILD)/place.odb flow/xtc_lane/views.tcl $(LANE_SDC)
 	$(call layout,flow/xtc_lane/views.tcl,$(LANE_BUILD)/logs/place_views_$*.log)
 
-lane-place-views: $(LANE_VIEW_CORNERS:%=$(LANE_BUILD)/place_views/xtc_lane_%.lib)
+lane-place-views: $(LANE_VIEW_CORNERS:%=$(LANE_BUILD)/place_views/xtc_lane_%.lib) $(LANE_BUILD)/place_views/xtc_lane.lef
 
 # ----------------------------------------------------------------------------
 # Sign-off
