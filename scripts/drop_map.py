@@ -342,7 +342,8 @@ def main():
 
     # One scale for every rail, so the pictures compare
     worst = max(float(numpy.max(v if g else SUPPLY_V - v)) for _, _, _, _, v, g in rails) / SUPPLY_V * 100.0
-    scale_max = args.scale_max or max(1.0, math.ceil(worst))
+    # The scale reaches past the limit, so that the limit's label stays on the bar
+    scale_max = args.scale_max or max(1.0, math.ceil(worst), math.floor(limit) + 1 if limit else 0)
     os.makedirs(args.out, exist_ok=True)
     palette = ramp() + FIXED_COLOURS
     for rail in rails:
