@@ -117,19 +117,24 @@ given below.
 ======================================  ===========  ===========  ==========
 Level                                   VDD          VSS          Share
 ======================================  ===========  ===========  ==========
-Top, fed along its M9 straps            2.22%        2.11%        2.0%
+Top, fed along its M9 straps            1.43%        1.28%        2.0%
 Lane, fed at the top's M6 crossings     0.40%        0.38%        1.0%
-Both added                              2.62%        2.50%        3%
+Both added                              1.83%        1.67%        3%
 ======================================  ===========  ===========  ==========
 
-The top's drop is over its share, with its worst point inside lane 0. The chip's grid over the
-block should be planned for the drop as measured.
+The top's figures come from its sign-off run R11, with the lane read as its abstract, whose supply
+pins are cut into one shape at each crossing of the top's M6 straps, so that the lane's current
+enters the top's grid where the lane draws it. The top's worst points are the crossbar root
+buffers under lane 4's pins in the south strip; the SRAMs read about 0.9%. The lane's figures come
+from its sign-off run R10. An integrator who reads the lane's abstract into another drop analysis
+should keep those shapes, since a solver that draws a block's current at the middle of each
+supply shape put the whole lane at mid-height with one shape a stripe (2.22% at the top, R10).
 
 7 Status
 ========
 
-The lane is signed off, and the top ends its sign-off with its static drop open, as the table of
-section 6 gives it. With the crossbar trunks' coupling doubled, the hops between lanes 0 and 7 miss
+Both levels are signed off: the lane in its whole and release runs (R10), the top in its release
+run (R11), with the drops of section 6. With the crossbar trunks' coupling doubled, the hops between lanes 0 and 7 miss
 setup by up to 229 ps at SS, while as extracted they meet by 4.1 ps or more. The README's targets
 table lists every measured figure with the run that gave it, and ``signoff/pending`` lists every
 open item with its cause.

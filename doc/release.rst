@@ -8,41 +8,48 @@ Sourwood-XTC Release Notes
 Release 1.0 holds the eight-lane receive crosstalk canceller at full
 size in ASAP7: the hardened lane partition ``xtc_lane``, placed eight times, and the top
 ``xtc_top`` with the crossbar, the LMS engine and 16 SRAMs, at 1.107 GHz in both modes and at the
-SS, TT and FF corners. The layouts and sign-off runs below come from commit 55100b6; the RTL is
-frozen at commit cf46764, and the outline with it.
+SS, TT and FF corners. Its layouts are those of run records R10 (the lane, and the top's
+routing) and R11 (the lane's abstract and the top's sign-off). The RTL is frozen at commit cf46764, and the outline with it.
 
 2 Sign-off
 ==========
 
-The verdicts of the whole sign-off runs of this commit are listed below. A release run applies the
-release bars, under which an open item fails.
+The verdicts of the whole sign-off runs are listed below. A release run applies the release bars,
+under which an open item fails.
 
-=========  ============================  ==============================================  ======
-Level      Run                           Verdict                                         Run id
-=========  ============================  ==============================================  ======
-Lane       whole run, ``--record``       SIGNOFF PASS, 27 checks pass                    R10
-Lane       release run, ``--release``    SIGNOFF PASS, 28 checks pass (record 17 of 17)  R10
-Top        whole run, ``--record``       SIGNOFF OPEN, 30 checks pass, ``ir`` open       R10
-Top        release run                   not run: an open item fails it by definition    \-
-=========  ============================  ==============================================  ======
+=========  ============================  ==============================================  ======  =======
+Level      Run                           Verdict                                         Run id  Commit
+=========  ============================  ==============================================  ======  =======
+Lane       whole run, ``--record``       SIGNOFF PASS, 27 checks pass                    R10     55e30d6
+Lane       release run, ``--release``    SIGNOFF PASS, 28 checks pass (record 17 of 17)  R10     3692139
+Top        whole run, ``--record``       SIGNOFF FAIL, 30 checks pass; ``ir`` passed     R11     1642de5
+                                         its items but failed on R10's pending row
+Top        release run, ``--release``    SIGNOFF PASS, 32 checks pass (record 17 of 17)  R11     742052c
+=========  ============================  ==============================================  ======  =======
+
+Since the lane's release run, only the generation of its abstract changed (``views.tcl`` and the
+lane's make file); its layout, configuration and feed list are the same, and its sign-off does not
+read its abstract. The top's release run read the abstract of this release.
+
+``make signoff`` and ``make handoff`` from a clean checkout of this commit had not ended when it
+was written; their outcome, and the commit that release 1.0 names, are added by the next commit.
 
 3 Open Items
 ============
 
 The open items of this release are listed below, each with its figure. Each stands in
-``signoff/pending`` with its cause.
+``signoff/pending`` with its cause; none is a sign-off check.
 
 =====================================  =========================================================
 Item                                   Figure
 =====================================  =========================================================
-Static IR drop of the top              2.22% on VDD and 2.11% on VSS against 2.0%; both levels
-                                       added 2.62% and 2.50% against 3%
 Crossbar hop with the trunks'          -182.8 ps (lane 0 to 7) and -229.0 ps (lane 7 to 0) at
 coupling doubled (check-coupling)      SS, flat; as extracted +31.2 and +4.1 ps
 =====================================  =========================================================
 
-``make signoff`` and ``make handoff`` were not run from a clean checkout of this release in the
-session that made it.
+Figures that meet their limit with a thin margin: the top's setup slack +4.7 ps at SS and hold
++8.1 ps at FF (sign-off), the flat hop from lane 7 to lane 0 +4.1 ps (aimed at +15 ps), and the
+flat hold +6.0 ps at FF.
 
 4 Hand-off
 ==========

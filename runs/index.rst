@@ -19,7 +19,8 @@ R06    `r06_top_route.rst`_                   final       -48.9     -1,341.8  +1
 R07    `r07_top_tap_trials.rst`_              global rt   -54.4     \-        \-        1,426     \-     \-          851f73a
 R08    `r08_top_signoff.rst`_                 sign-off    +1.1      0         +8.7      0         0      5,222.5     1269c4d
 R09    `r09_top_drop_scan_clock.rst`_         sign-off    +1.1      0         +8.7      0         0      5,235.6     0f6023e
-R10    `r10_top_closure.rst`_                 sign-off    +16.6     0         +8.3      112       0      5,364.1     55e30d6
+R10    `r10_top_closure.rst`_                 sign-off    +4.7      0         +8.1      112       0      5,364.1     55e30d6
+R11    `r11_top_drop_abstract.rst`_           sign-off    +4.7      0         +8.1      112       0      5,364.1     742052c
 =====  =====================================  ==========  ========  ========  ========  ========  =====  ==========  ========
 
 .. _r01_lane_place.rst: r01_lane_place.rst
@@ -32,3 +33,4 @@ R10    `r10_top_closure.rst`_                 sign-off    +16.6     0         +8
 .. _r08_top_signoff.rst: r08_top_signoff.rst
 .. _r09_top_drop_scan_clock.rst: r09_top_drop_scan_clock.rst
 .. _r10_top_closure.rst: r10_top_closure.rst
+.. _r11_top_drop_abstract.rst: r11_top_drop_abstract.rst

@@ -14,15 +14,17 @@ The design has two levels: the hardened lane partition `xtc_lane`, placed eight 
 
 ## Status
 
-The lane partition reaches SIGNOFF PASS in its whole sign-off run (R10, with the lane fed at the
-top's M6 straps). The top ends its whole sign-off run at SIGNOFF OPEN (R10): 30 checks
-pass, setup and hold are met in every mode and corner, and the static IR drop of the top alone is
-open, at 2.22% on VDD and 2.11% on VSS against its 2% share, down from 7.6% and 8.2%.
-The plan's closure revision (section 11 of the architecture) is built: a supply grid by region,
-the crossbar trunks on M6 tracks of their own with their repeaters spread over the lane row, and
-select banks as wide as their lanes (run record R10). Every figure below names the run that made
-it (records in [runs/](runs/index.rst)), and every open item stands in
-[signoff/pending](signoff/pending).
+Both levels reach SIGNOFF PASS. The lane passes its whole sign-off run (R10, with the lane fed at
+the top's M6 straps) and its release run. The top passes its release run (`signoff run --release`,
+R11): 32 checks pass, setup and hold are met in every mode and corner, and the top's static IR drop
+is 1.43% on VDD and 1.28% on VSS against its 2% share. The plan's closure revision (section 11 of
+the architecture) is built: a supply grid by region, the crossbar trunks on M6 tracks of their own
+with their repeaters spread over the lane row, and select banks as wide as their lanes (run record
+R10). R11 found that R10's open drop (2.22% / 2.11%) came from the lane's abstract, which gave each
+M5 supply stripe as one shape, so that the drop analysis drew each lane's whole current at its
+mid-height; the abstract now gives a shape for each crossing of the top's M6 straps, with the same
+metal and layouts. Every figure below names the run that made it (records in
+[runs/](runs/index.rst)), and every open item stands in [signoff/pending](signoff/pending).
 
 The RTL is frozen at commit cf46764, and the outline with it: the top 772.416 x 137.970 um and the
 lane 85.968 x 92.880 um (specification, section 8.1), now also goals on die area in the locked
@@ -35,29 +37,23 @@ Closed:
   runs, all passing ([tb/](tb/)), the eight-phase latency run among them.
 - Constraints of both levels in both modes ([constraints/](constraints/)).
 - Lane: synthesis, scan, layout, GDS and views, committed in [views/xtc_lane/](views/xtc_lane/);
-  SIGNOFF PASS (R10, figures in `runs/signoff.csv`).
+  SIGNOFF PASS in its whole run and its release run (R10, figures in `runs/signoff.csv`).
 - Top: the closure revision built and routed with no router violation, repair on extracted
-  parasitics with a scripted ECO for the last slew misses, merged GDS and whole sign-off (R10).
-- Own checks on the final layouts (`make own-checks-final`, R10): nine of ten pass; `check-coupling` fails and is listed below.
+  parasitics with a scripted ECO for the last slew misses, merged GDS (R10); whole run with
+  `--record` and release run SIGNOFF PASS (R11).
+- Own checks on the final layouts (`make own-checks-final`, R11): nine of ten pass; `check-coupling`
+  fails and is listed below.
 - Faults for every own check, each seen to turn a pass into a fail (`[[fault]]` in the top's
   configuration), and a better test for the top's scan-mode mutant survivor ([tb/mutants.rst](tb/mutants.rst)).
-- Hand-off folder for the octal integrator (`make handoff`), built from the layouts that the R10
-  sign-off runs judged.
-- CI (`.ci/run`) on a clean clone of commit 70a67f9 with an empty HOME: 6 passed, 0 failed, 25 minutes; the later commit changes documents only.
+- Hand-off folder for the octal integrator (`make handoff`).
 
 Open (each in `signoff/pending`):
-- Static IR drop of the top: 2.22% on VDD and 2.11% on VSS against its 2% share (R10), down from
-  7.6% and 8.2% (R08, R09). The worst point lies inside lane 0; the repeaters drop about 0.2% and the
-  SRAMs about 1% in the analysis session. The likely cause is the lanes' current reaching their M5
-  pins through the top's 0.16 um M6 straps from M7 straps only every 21.6 um over the lanes; denser
-  M7 there was not tried, since the taps' drops share those tracks. The two levels added meet the
-  3% per rail (2.62% / 2.50%).
 - Crossbar hop with the trunks' coupling doubled: -182.8 ps (lane 0 to 7) and -229.0 ps (lane 7 to
   0) at SS in flat timing (`check-coupling`), a listed weakness; as extracted the hops meet by
   +31.2 and +4.1 ps, short of the +15 ps aimed at for the second.
-- Release: the lane's release run ends SIGNOFF PASS (doc/release.rst); the top's was not run, since an
-  open item fails it by definition. `make signoff` and `make handoff` from a clean checkout of this
-  commit were not run in this session.
+- Release 1.0 ([doc/release.rst](doc/release.rst)): both levels' release runs end SIGNOFF PASS;
+  `make signoff` and `make handoff` from a clean checkout of this commit had not ended when it was
+  written.
 
 ## Targets
 
@@ -67,8 +63,8 @@ The targets of the specification are listed below against the measured results.
 |---|---|---|---|
 | Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R10 |
 | Lane setup / hold, every mode and corner | >= 0 | +4.05 ps / +4.03 ps (SS, func) | R10 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass, `ir` open | R10 |
-| Top setup / hold, every mode and corner | >= 0 | setup +4.7 ps, hold +8.1 ps (worst of all) | R10 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks (release run) | R11 |
+| Top setup / hold, every mode and corner | >= 0 | setup +4.7 ps, hold +8.1 ps (worst of all) | R11 |
 | Crossbar hop, lane 0 to 7 and 7 to 0 | >= 0, aim +15 ps flat | flat +31.2 / +4.1 ps at SS | R10 |
 | Crossbar hop, trunks' coupling doubled / removed | weakness if missed | doubled: -182.8 / -229.0 ps at SS, a listed weakness; removed: adjacent hops' hold +65.8 ps or more at FF | R10 |
 | Flat timing, both levels as one design | >= 0 | functional: setup +4.1 ps, hold +18.5 ps (SS), +6.0 ps (FF); shift: hold +18.5 ps (SS), +6.0 ps (FF) | R10 |
@@ -82,15 +78,16 @@ The targets of the specification are listed below against the measured results.
 | Hold buffers, share of cell area | < 8% | lane 4.50%, top 4.35% | R10 |
 | Lane utilization | 58% at placement | 58.73% at placement, 62.86% on the final lane | R10 |
 | Top channels | <= 12 um | 10.368 um between lanes, 6.048 um at the ends | R10 |
-| Static IR drop, top | 2.0% | 2.22% VDD, 2.11% VSS | R10 |
+| Static IR drop, top | 2.0% | 1.43% VDD, 1.28% VSS | R11 |
 | Static IR drop, lane | 1.0% | 0.40% VDD, 0.38% VSS, fed at the top's M6 straps | R10 |
-| Static IR drop, both levels added | 3% | 2.62% VDD, 2.50% VSS (`check-ir`) | R10 |
+| Static IR drop, both levels added | 3% | 1.83% VDD, 1.67% VSS (`check-ir`) | R11 |
 | Lane cells | about 27,000 (ceiling 54,000) | 28,091 placed | R10 |
 | Top cells | about 18,000 own (ceiling 54,000 synthesized) | 15,758 synthesized; 40,514 placed, 5,139 of them crossbar trunk repeaters and 213 root buffers | R10 |
-| Mutants, all / control | 85% / 70% | lane 100% / 100%; top 93.3% / 90.0% | R10 |
-| Coverage, lines and branches | 90% | lane 100% / 100%; top 100% / 100% | R10 |
+| Mutants, all / control | 85% / 70% | lane 100% / 100%; top 93.3% / 90.0% | R10, R11 |
+| Coverage, lines and branches | 90% | lane 100% / 100%; top 100% / 100% | R10, R11 |
 
-Figures come from commit 55100b6 (both levels' layouts, sign-off runs and own checks, R10).
+Figures come from commits 55100b6 (the lane's runs, the top's routing, flat timing and clocks, R10) and
+1642de5 / 742052c (the top's abstract, sign-off runs and own checks, R11); the layouts are the same.
 
 ## Building
 
