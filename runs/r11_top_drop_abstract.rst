@@ -135,7 +135,41 @@ folder) gave R10's figures but for the drop, and nine of ten checks passed::
 
 ``check-coupling`` stays a listed weakness (signoff/pending), as in R10.
 
-6. Not run here
+6. Further drc draws
+====================
+
+The top's drc group ran with two further draws on the final GDS (``--only drc --seed 2`` and
+``--seed 3``, each in its own folder, at ``-j 4`` side by side, 55 and 57 minutes). Both passed::
+
+  PASS  drc          3 of 3 items passed, 3299 s
+          note: the deck ran on 219 of the die's 1092 windows; --seed draws others
+          note: 225427 markers lie in 16 rules that stock blocks break too, and are not judged
+  PASS  drc          3 of 3 items passed, 3405 s
+          note: 240932 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Sign-off's report gives only how many windows a draw took. ``scripts/drc_windows.py`` finds each
+window's tile from the shapes in its clipped GDS (the middle of the vertical routing layers'
+extent in x and of the horizontal ones' in y, since shapes come whole and reach past the window
+along their own direction), and fails when its count differs from the report or two windows fall
+in one tile; both were seen on a copy of a run folder with one window removed and one doubled. A
+first version, which took the median centre of all shapes, put two of the top's windows in one
+tile, since a window beside an SRAM holds mostly the neighbouring tile's cells, and failed as it
+should. Over the 78 x 14 tiles of 9.90 x 9.86 um:
+
+==================================  =========  ===========  ==========================================
+Draw                                Windows    Columns      Shared
+==================================  =========  ===========  ==========================================
+Release run (default draw)          219        0 to 76      104 with seed 2, 99 with seed 3
+``--seed 2``                        219        2 to 77      97 with seed 3
+``--seed 3``                        219        2 to 77
+All three                           424 of 1,092 distinct
+==================================  =========  ===========  ==========================================
+
+Each draw reaches all 14 rows. The lane's three draws of R10 (its whole run, ``--seed 2`` and
+``--seed 3``), read the same way, took 36 of its 90 tiles (9 x 10 of 9.55 x 9.29 um) each and 68
+distinct ones in all, sharing 14 to 17 tiles pairwise.
+
+7. Not run here
 ===============
 
 - A drop analysis with the lanes read flat (their own grid and cells inside the top's), which no

@@ -6,8 +6,9 @@
 # it, and its report gives only how many ("the deck ran on 36 of the die's
 # 90 windows"). The windows tile the die in columns and rows of at most 10 um
 # (90 on the lane, 1092 on the top, which this checks against the report).
-# A window is found from the median centre of the shapes that it holds, since
-# long straps and rails reach far past it. Two windows of one run landing in
+# A window is found from the middle of its vertical routing layers' extent
+# in x and of its horizontal ones' in y, since shapes reach past it only
+# along their own direction. Two windows of one run landing in
 # the same tile, or a count that differs from the report, fail the script.
 import argparse
 import glob
@@ -15,12 +16,13 @@ import json
 import math
 import os
 import re
-import statistics
 import sys
 
 import klayout.db as kdb
 
 BOUNDARY_LAYER = 235
+VERTICAL_LAYERS = {30, 50, 70}      # M3, M5 and M7 in the kit's GDS
+HORIZONTAL_LAYERS = {20, 40, 60}    # M2, M4 and M6
 WINDOW_UM = 10.0
 
 parser = argparse.ArgumentParser()
@@ -52,26 +54,36 @@ for run in args.runs:
         layout = kdb.Layout()
         layout.read(path)
         top = layout.top_cell()
-        xs, ys = [], []
+        # Each routing layer's shapes come whole, so a vertical layer's
+        # shapes reach past the window in y only and a horizontal layer's in
+        # x only: the window's centre is the middle of the vertical layers'
+        # extent in x and of the horizontal layers' extent in y.
+        across = {"x": None, "y": None}
         die = None
         for index in layout.layer_indexes():
+            number = layout.get_info(index).layer
             shapes = kdb.Region(top.begin_shapes_rec(index))
-            if layout.get_info(index).layer == BOUNDARY_LAYER:
+            if number == BOUNDARY_LAYER:
                 die = shapes.bbox().to_dtype(layout.dbu)
                 continue
-            for polygon in shapes.each():
-                centre = polygon.bbox().center()
-                xs.append(centre.x * layout.dbu)
-                ys.append(centre.y * layout.dbu)
-        if die is None or not xs:
-            sys.exit(f"drc_windows: {path} has no die boundary or no shapes")
+            axis = "x" if number in VERTICAL_LAYERS else "y" if number in HORIZONTAL_LAYERS else None
+            if axis is None or shapes.is_empty():
+                continue
+            extent = shapes.bbox().to_dtype(layout.dbu)
+            span = (extent.left, extent.right) if axis == "x" else (extent.bottom, extent.top)
+            old = across[axis]
+            across[axis] = span if old is None else (min(old[0], span[0]), max(old[1], span[1]))
+        if die is None or across["x"] is None or across["y"] is None:
+            sys.exit(f"drc_windows: {path} has no die boundary, or no vertical or horizontal routing")
+        centre_x = sum(across["x"]) / 2
+        centre_y = sum(across["y"]) / 2
         columns = math.ceil(round(die.width() / WINDOW_UM, 6))
         rows = math.ceil(round(die.height() / WINDOW_UM, 6))
         if columns * rows != total:
             sys.exit(f"drc_windows: {columns} x {rows} tiles of {path} differ from the report's {total}")
         grid = (columns, rows, die.width() / columns, die.height() / rows)
-        column = int((statistics.median(xs) - die.left) // grid[2])
-        row = int((statistics.median(ys) - die.bottom) // grid[3])
+        column = int((centre_x - die.left) // grid[2])
+        row = int((centre_y - die.bottom) // grid[3])
         if (column, row) in found:
             sys.exit(f"drc_windows: {path} and {found[(column, row)]} both fall in tile ({column}, {row})")
         found[(column, row)] = os.path.basename(path)
