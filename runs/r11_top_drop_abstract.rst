@@ -153,8 +153,8 @@ extent in x and of the horizontal ones' in y, since shapes come whole and reach 
 along their own direction), and fails when its count differs from the report or two windows fall
 in one tile; both were seen on a copy of a run folder with one window removed and one doubled. A
 first version, which took the median centre of all shapes, put two of the top's windows in one
-tile, since a window over an SRAM, which has no layout, holds mostly the cells of the next tile, and failed as it
-should. Over the 78 x 14 tiles of 9.90 x 9.86 um:
+tile, since a window over an SRAM, which has no layout, holds mostly the cells of the next tile,
+and failed as it should. Over the 78 x 14 tiles of 9.90 x 9.86 um:
 
 ==================================  =========  ===========  ==========================================
 Draw                                Windows    Columns      Shared
