@@ -31,8 +31,22 @@ Since the lane's release run, only the generation of its abstract changed (``vie
 lane's make file); its layout, configuration and feed list are the same, and its sign-off does not
 read its abstract. The top's release run read the abstract of this release.
 
-``make signoff`` and ``make handoff`` from a clean checkout of this commit had not ended when it
-was written; their outcome, and the commit that release 1.0 names, are added by the next commit.
+Release 1.0 is commit f20fc72. ``make signoff`` ran from a clean checkout of it, with an empty
+build folder and an empty HOME, in 80 minutes:
+
+- The lane rebuilt from synthesis to the committed flow's final DEF and GDS, byte for byte, and its
+  whole run ended SIGNOFF PASS, 28 checks, record 17 of 17 (setup +4.05 ps, hold +4.03 ps, drop
+  0.40%).
+- The top rebuilt to the same final DEF, byte for byte, and to a merged GDS whose records are the
+  same but for the dates in its library and cell headers; its whole run ended SIGNOFF PASS, 32
+  checks, record 17 of 17 (setup +4.72 ps, hold +8.06 ps, drop 1.43% on VDD and 1.28% on VSS,
+  314.56 mW), the README's figures.
+- The own checks passed nine of ten, with the figures of run record R11; ``check-coupling`` failed
+  as listed in section 3, so ``make signoff`` ends with an error from its last step.
+
+``make handoff`` then wrote the 29 files of section 4 in 40 seconds, its manifest naming commit
+f20fc72 and a clean tree. The commits after f20fc72 add the drc window report
+(``scripts/drc_windows.py``) and change documents only.
 
 3 Open Items
 ============

@@ -169,7 +169,19 @@ Each draw reaches all 14 rows. The lane's three draws of R10 (its whole run, ``-
 ``--seed 3``), read the same way, took 36 of its 90 tiles (9 x 10 of 9.55 x 9.29 um) each and 68
 distinct ones in all, sharing 14 to 17 tiles pairwise.
 
-7. Not run here
+7. Clean checkout
+=================
+
+``make signoff`` from a clean checkout of commit f20fc72 (empty build folder and HOME, 80 minutes)
+rebuilt the lane from synthesis to the same final DEF and GDS, byte for byte, and the top to the
+same final DEF (its merged GDS differs only in the dates of its headers); the lane's whole run
+ended SIGNOFF PASS with 28 checks and the top's with 32, both with their record checks at 17 of 17,
+and the top's figures equal this record's (setup +4.72 ps, hold +8.06 ps, 1.43% / 1.28%). The own
+checks gave this record's figures, nine of ten passing, so ``make signoff`` ended with an error from
+its last step. ``make handoff`` then wrote its 29 files in 40 seconds, the manifest naming the
+commit and a clean tree.
+
+8. Not run here
 ===============
 
 - A drop analysis with the lanes read flat (their own grid and cells inside the top's), which no

@@ -46,14 +46,21 @@ Closed:
 - Faults for every own check, each seen to turn a pass into a fail (`[[fault]]` in the top's
   configuration), and a better test for the top's scan-mode mutant survivor ([tb/mutants.rst](tb/mutants.rst)).
 - Hand-off folder for the octal integrator (`make handoff`).
+- Release 1.0 is commit f20fc72 ([doc/release.rst](doc/release.rst)): both levels' release runs end
+  SIGNOFF PASS, and `make signoff` from a clean checkout of it rebuilt both layouts (the same DEFs
+  byte for byte, and GDS equal but for the merged top's dates) and ended SIGNOFF PASS at both
+  levels with the figures below (80 minutes); `make handoff` then wrote the 29 files for the
+  integrator.
+- Further drc draws (`--seed 2` and `3`) pass at both levels; with the default draw they cover 424
+  of the top's 1,092 windows and 68 of the lane's 90 (R11).
+- CI (`.ci/run`) on a clean clone of commit d9dfcbe with an empty HOME: 6 passed, 0 failed, 17 minutes; the later commits change documents and `scripts/drc_windows.py`, which CI does not run.
 
 Open (each in `signoff/pending`):
 - Crossbar hop with the trunks' coupling doubled: -182.8 ps (lane 0 to 7) and -229.0 ps (lane 7 to
   0) at SS in flat timing (`check-coupling`), a listed weakness; as extracted the hops meet by
   +31.2 and +4.1 ps, short of the +15 ps aimed at for the second.
-- Release 1.0 ([doc/release.rst](doc/release.rst)): both levels' release runs end SIGNOFF PASS;
-  `make signoff` and `make handoff` from a clean checkout of this commit had not ended when it was
-  written.
+- `make signoff` ends with an error from its last step while `check-coupling` fails; both levels'
+  sign-off steps in it pass.
 
 ## Targets
 
@@ -87,7 +94,8 @@ The targets of the specification are listed below against the measured results.
 | Coverage, lines and branches | 90% | lane 100% / 100%; top 100% / 100% | R10, R11 |
 
 Figures come from commits 55100b6 (the lane's runs, the top's routing, flat timing and clocks, R10) and
-1642de5 / 742052c (the top's abstract, sign-off runs and own checks, R11); the layouts are the same.
+1642de5 / 742052c (the top's abstract, sign-off runs and own checks, R11), and were reproduced by
+`make signoff` from a clean checkout of the release commit f20fc72; the layouts are the same.
 
 ## Building
 
