@@ -135,6 +135,13 @@ folder) gave R10's figures but for the drop, and nine of ten checks passed::
 
 ``check-coupling`` stays a listed weakness (signoff/pending), as in R10.
 
+The lane's timing views needed no rewrite for the closure revision's item on them. Since the
+lane's first views (commit aa4dff2) ``views.tcl`` writes each corner in a session of its own, and
+the lane's constraints leave out ``set_driving_cell`` when the views are written. The fast view
+carries its own corner's delays: the clock-to-output of ``xb_valid_out`` starts at 160.6 ps in
+``xtc_lane_FF.lib``, against 203.0 ps at TT and 277.6 ps at SS. The top's hold therefore did not
+move; sign-off reads +8.1 ps at FF through the views, and flat timing of both levels +6.0 ps.
+
 6. Further drc draws
 ====================
 
