@@ -193,10 +193,12 @@ The findings are listed in the following table.
        stacks and the SRAM columns. The lane is judged fed at the 544 VDD and 528 VSS crossings of
        these straps with its M5 pins.
      - Fix built. With this feed a sign-off run of the lane's ``ir`` group alone gave 0.40% on
-       VDD and 0.38% on VSS before the lane's whole run. The drop of each rail is given in the
-       README's targets table.
-     - run record R10, the drop of each rail in the sign-off of both levels, the lane's whole
-       sign-off fed at the crossings, ``check-ir`` for the sum
+       VDD and 0.38% on VSS before the lane's whole run. The top reads the lane through an
+       abstract with one supply shape at each crossing, so that the lane's current enters the
+       top's grid there (run record R11). The drop of each rail is given in the README's targets
+       table.
+     - run records R10 and R11, the drop of each rail in the sign-off of both levels, the lane's
+       whole sign-off fed at the crossings, ``check-ir`` for the sum
    * - R11
      - The planned early and late crossbar groups would be built in the lane's own tree below
        the scan multiplexer, so they would act in shift mode too. With about 20 ps of offset
