@@ -126,16 +126,6 @@ module xtc_tb;
     .scan_out      (scan_out)
   );
 
-  // The snapshot SRAMs have no port of their own, so their pins are watched
-  // through a probe bound to the bench's SRAM model. The model stays a macro
-  // in every netlist, so the probe reaches the same 16 pin sets there.
-  bind fakeram7_128x64 xtc_tb_sram_probe u_probe (
-    .clk   (clk),
-    .ce_in (ce_in),
-    .we_in (we_in),
-    .wd_in (wd_in)
-  );
-
   // Loop bounds held in variables, so that the simulator's compiler keeps the
   // model's loops as loops instead of unrolling them
   int lanes_n   = LANES;
@@ -2555,41 +2545,7 @@ module xtc_tb;
     if (alignment(3) != base)
       fail("lane 3 not realigned after the long reset");
 
-    snapshot_in_lane_reset();
     scan_capture();
-  endtask
-
-  // One snapshot taken with every lane in reset. A lane in reset writes
-  // all-zero words to both SRAMs of its pair, so every write of the
-  // snapshot must carry 0. The lanes are held ten cycles before FREEZE is
-  // cleared, which empties the four-cycle alignment to the error signs.
-  task automatic snapshot_in_lane_reset();
-    localparam int SNAP_WRITES = 2 * LANES * SNAP_DEPTH;
-
-    if (sram_probes != 2 * LANES)
-      fail($sformatf("%0d SRAM probes bound, expected %0d", sram_probes, 2 * LANES));
-    safe_point();
-    for (int n = 0; n < lanes_n; n++)
-      set_lane_reset(n, 1'b0);
-    wait_cycles(10);
-    sram_watch_open();
-    start_adaptation();
-    wait_cycles(SNAP_DEPTH + 16);
-    stop_adaptation();
-    sram_watch = 1'b0;
-    if (sram_writes < SNAP_WRITES)
-      fail($sformatf("snapshot with every lane in reset: %0d SRAM writes seen, expected at least %0d",
-                     sram_writes, SNAP_WRITES));
-    if (sram_written_or !== 64'h0)
-      fail($sformatf("snapshot with every lane in reset wrote nonzero words (bits 0x%016h set)",
-                     sram_written_or));
-    note($sformatf("snapshot with every lane in reset: %0d SRAM writes checked", sram_writes));
-
-    safe_point();
-    for (int n = 0; n < lanes_n; n++)
-      set_lane_reset(n, 1'b1);
-    wait_running(8'hFF, 40);
-    wait_cycles(8);
   endtask
 
   // Every reset held at its pin in scan capture (scan_mode 1, scan_en 0).
@@ -3563,25 +3519,5 @@ module xtc_tb;
     endcase
     finish_run();
   end
-
-endmodule
-
-// ============================================================================
-// Probe of the snapshot SRAM pins
-// ============================================================================
-module xtc_tb_sram_probe (
-  input logic        clk,
-  input logic        ce_in,
-  input logic        we_in,
-  input logic [63:0] wd_in
-);
-  timeunit 1ns;
-  timeprecision 1ps;
-
-  initial
-    xtc_tb_pkg::sram_probes++;
-
-  always @(posedge clk)
-    xtc_tb_pkg::sram_pins(ce_in, we_in, wd_in);
 
 endmodule

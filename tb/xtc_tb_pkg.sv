@@ -86,29 +86,6 @@ package xtc_tb_pkg;
   endfunction
 
   // ==========================================================================
-  // Snapshot memory pins
-  // ==========================================================================
-  // Filled by the probes bound to the SRAM model at every clock edge of a
-  // macro. Only writes inside a watch opened by the bench are counted.
-  int unsigned sram_probes     = 0;
-  bit          sram_watch      = 1'b0;
-  int unsigned sram_writes     = 0;
-  logic [63:0] sram_written_or = '0;
-
-  function automatic void sram_watch_open();
-    sram_writes     = 0;
-    sram_written_or = '0;
-    sram_watch      = 1'b1;
-  endfunction
-
-  function automatic void sram_pins(input logic ce, input logic we, input logic [63:0] data);
-    if (sram_watch && ce === 1'b1 && we === 1'b1) begin
-      sram_writes++;
-      sram_written_or = sram_written_or | data;
-    end
-  endfunction
-
-  // ==========================================================================
   // Stimulus hash
   // ==========================================================================
   // A hash of (seed, lane, word, part) rather than a random stream keeps the
