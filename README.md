@@ -61,6 +61,9 @@ Open (each in `signoff/pending`):
   +31.2 and +4.1 ps, short of the +15 ps aimed at for the second.
 - `make signoff` ends with an error from its last step while `check-coupling` fails; both levels'
   sign-off steps in it pass.
+- Top mutant survivors 7, 8 and 94 have no check that catches them, since no port shows them; 104 is
+  proven equivalent. A probe bound to the SRAM model caught mutant 7, but the lane's sign-off counts
+  it as the bench reaching inside the design, so it was taken out ([tb/mutants.rst](tb/mutants.rst)).
 
 ## Targets
 
