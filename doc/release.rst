@@ -46,7 +46,8 @@ build folder and an empty HOME, in 80 minutes:
 
 ``make handoff`` then wrote the 29 files of section 4 in 40 seconds, its manifest naming commit
 f20fc72 and a clean tree. The commits after f20fc72 add the drc window report
-(``scripts/drc_windows.py``) and change documents only.
+(``scripts/drc_windows.py``) and change documents; a testbench check added after it was taken out
+again, so the testbench is the released one (Sourwood-XTC Testbench Mutant Results, section 3).
 
 3 Open Items
 ============
