@@ -52,14 +52,18 @@ again, so the testbench is the released one (Sourwood-XTC Testbench Mutant Resul
 3 Open Items
 ============
 
-The open items of this release are listed below, each with its figure. Each stands in
-``signoff/pending`` with its cause; none is a sign-off check.
+The open items of this release are listed below, each with its figure. The first stands in
+``signoff/pending`` with its cause, and the mutant survivors in the testbench's mutant results;
+neither is a sign-off check.
 
 =====================================  =========================================================
 Item                                   Figure
 =====================================  =========================================================
 Crossbar hop with the trunks'          -182.8 ps (lane 0 to 7) and -229.0 ps (lane 7 to 0) at
 coupling doubled (check-coupling)      SS, flat; as extracted +31.2 and +4.1 ps
+Top mutant survivors 7, 8 and 94       no check catches them, since no port shows them; the
+                                       top's mutant figures are 93.3% and 90.0% against 85% and
+                                       70%, and survivor 104 is proven equivalent
 =====================================  =========================================================
 
 Figures that meet their limit with a thin margin: the top's setup slack +4.7 ps at SS and hold
