@@ -53,7 +53,7 @@ Closed:
   integrator.
 - Further drc draws (`--seed 2` and `3`) pass at both levels; with the default draw they cover 424
   of the top's 1,092 windows and 68 of the lane's 90 (R11).
-- CI (`.ci/run`) on a clean clone of commit d9dfcbe with an empty HOME: 6 passed, 0 failed, 17 minutes; the later commits change documents and `scripts/drc_windows.py`, which CI does not run.
+- CI (`.ci/run`) on a clean clone of commit 7783c9c with an empty HOME: 6 passed, 0 failed, 14 minutes; the later commits change documents only.
 
 Open (each in `signoff/pending`):
 - Crossbar hop with the trunks' coupling doubled: -182.8 ps (lane 0 to 7) and -229.0 ps (lane 7 to
