@@ -21,6 +21,7 @@ R08    `r08_top_signoff.rst`_                 sign-off    +1.1      0         +8
 R09    `r09_top_drop_scan_clock.rst`_         sign-off    +1.1      0         +8.7      0         0      5,235.6     0f6023e
 R10    `r10_top_closure.rst`_                 sign-off    +4.7      0         +8.1      112       0      5,364.1     55e30d6
 R11    `r11_top_drop_abstract.rst`_           sign-off    +4.7      0         +8.1      112       0      5,364.1     742052c
+R12    `r12_hop_stages.rst`_                  analysis    +4.7      0         +8.1      112       0      5,364.1     742052c
 =====  =====================================  ==========  ========  ========  ========  ========  =====  ==========  ========
 
 .. _r01_lane_place.rst: r01_lane_place.rst
@@ -34,3 +35,4 @@ R11    `r11_top_drop_abstract.rst`_           sign-off    +4.7      0         +8
 .. _r09_top_drop_scan_clock.rst: r09_top_drop_scan_clock.rst
 .. _r10_top_closure.rst: r10_top_closure.rst
 .. _r11_top_drop_abstract.rst: r11_top_drop_abstract.rst
+.. _r12_hop_stages.rst: r12_hop_stages.rst

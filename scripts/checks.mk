@@ -161,6 +161,68 @@ check-coupling: $(COUPLING_RUNS)
 	@for file in $^; do tail -n 1 $$file | grep -qx 'coupling PASS' || { echo "$@: $$file ends without 'coupling PASS'"; exit 1; }; done
 
 # ----------------------------------------------------------------------------
+# Crossbar hop stages
+# ----------------------------------------------------------------------------
+# Every hop's worst setup path split into stages, as extracted and with the
+# trunks' coupling scaled, and the full paths of the worst hops. It judges
+# nothing, so it stays out of the own checks. Sign-off's final netlists and
+# parasitics are read unless others are named. HOP_TOP_DEF names a routed
+# top whose netlist is written here first, for a candidate timed with the
+# flow's own extraction (HOP_TOP_SPEF).
+HOPS             := $(CHECKS)/hops
+HOP_CORNER       ?= SS
+HOP_FACTOR       ?= $(COUPLING_SETUP)
+HOP_REPORTS      ?= 4
+HOP_LANE_NETLIST ?= $(SIGNOFF_OUT)/xtc_lane/layout/final.v
+HOP_LANE_SPEF    ?= $(SIGNOFF_OUT)/xtc_lane/parasitics/$(HOP_CORNER).spef
+HOP_TOP_SPEF     ?= $(SIGNOFF_OUT)/xtc_top/parasitics/$(HOP_CORNER).spef
+ifdef HOP_TOP_DEF
+HOP_TOP_NETLIST  := $(HOPS)/xtc_top.v
+else
+HOP_TOP_NETLIST  ?= $(SIGNOFF_OUT)/xtc_top/layout/final.v
+endif
+HOP_DATA         ?= $(HOP_TOP_NETLIST) with $(HOP_TOP_SPEF), lanes $(HOP_LANE_NETLIST) with $(HOP_LANE_SPEF)
+HOP_STAGES       := $(HOPS)/stages_$(HOP_CORNER)_x1.tsv $(HOPS)/stages_$(HOP_CORNER)_x$(HOP_FACTOR).tsv \
+                    $(HOPS)/stages_$(HOP_CORNER)_x$(HOP_FACTOR)_as_x1.tsv
+HOP_PATHS        := $(HOPS)/paths_$(HOP_CORNER)_x1.txt $(HOPS)/paths_$(HOP_CORNER)_x$(HOP_FACTOR).txt
+
+.PHONY: hop-stages
+
+# The data are read as they stand and never named as prerequisites, since
+# the flow's own rules would otherwise rebuild a layout named here.
+$(HOPS)/top.stamp: FORCE
+	@for file in $(HOP_TOP_DEF) $(CHECK_LANE_LEF); do test -f $$file || { echo "hop-stages: $$file is missing"; exit 1; }; done
+	@scripts/stamp.sh $@ $(HOP_TOP_DEF) $(CHECK_LANE_LEF) $(FLAT_EXPORT)
+
+$(HOPS)/xtc_top.v: export EXPORT_DEF     = $(HOP_TOP_DEF)
+$(HOPS)/xtc_top.v: export EXPORT_LEFS    = $(CHECK_SRAM_LEF) $(CHECK_LANE_LEF)
+$(HOPS)/xtc_top.v: export EXPORT_NETLIST = $(HOPS)/xtc_top.v
+$(HOPS)/xtc_top.v: $(HOPS)/top.stamp
+	$(call layout,scripts/flat_export.tcl,$(HOPS)/export_top.log)
+
+hop-stages: export FLAT_CORNER       = $(HOP_CORNER)
+hop-stages: export COUPLING_FACTOR   = $(HOP_FACTOR)
+hop-stages: export HOP_REPORTS      := $(HOP_REPORTS)
+hop-stages: export FLAT_DATA        := $(HOP_DATA)
+hop-stages: export FLAT_OUT         := $(HOPS)
+hop-stages: export FLAT_LANE_NETLIST = $(HOP_LANE_NETLIST)
+hop-stages: export FLAT_TOP_NETLIST  = $(HOP_TOP_NETLIST)
+hop-stages: export FLAT_LANE_SPEF    = $(HOP_LANE_SPEF)
+hop-stages: export FLAT_TOP_SPEF     = $(HOP_TOP_SPEF)
+hop-stages: $(if $(HOP_TOP_DEF),$(HOP_TOP_NETLIST)) scripts/hop_stages.tcl scripts/hop_table.py
+	@mkdir -p $(HOPS)
+	@rm -f $(HOPS)/stages_* $(HOPS)/paths_* $(HOPS)/hop_table.rst
+	@for file in $(HOP_LANE_NETLIST) $(HOP_TOP_NETLIST) $(HOP_LANE_SPEF) $(HOP_TOP_SPEF); do \
+	    test -f $$file || { echo "$@: $$file is missing"; exit 1; }; done
+	@start=$$(date +%s); \
+	$(PNR_TOOL) -threads $(CHECK_THREADS) -no_splash -no_init -exit scripts/hop_stages.tcl > $(HOPS)/hop_stages.log 2>&1 \
+	    || { tail -20 $(HOPS)/hop_stages.log; echo "$@: the stage run failed"; exit 1; }; \
+	echo "$@: stages timed in $$(( $$(date +%s) - start )) s"
+	$(PYTHON) scripts/hop_table.py --extracted $(word 1,$(HOP_STAGES)) --scaled $(word 2,$(HOP_STAGES)) \
+	    --same $(word 3,$(HOP_STAGES)) --factor $(HOP_FACTOR) --paths $(HOP_PATHS) --data '$(HOP_DATA)' \
+	    -o $(HOPS)/hop_table.rst
+
+# ----------------------------------------------------------------------------
 # Capture table
 # ----------------------------------------------------------------------------
 check-capture-table: $(FLAT_RESULTS) scripts/capture_table.py

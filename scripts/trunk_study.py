@@ -4,9 +4,13 @@
 # ============================================================================
 """Builds the hop from lane 0 to lane 7 as a netlist and its parasitics,
 times it at SS in three coupling cases, measures repeater power at TT and
-writes build/trunk_study/table.txt. Run from the project root.
+writes build/trunk_study/table.txt. With --patterns it times one span
+instead for the M6 neighbour patterns, with the capacitance that the kit's
+extraction rules give each, and writes build/trunk_study/patterns.txt.
+Run from the project root.
 """
 
+import argparse
 import math
 import os
 import re
@@ -16,6 +20,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 OUT = "build/trunk_study"
 RC_SCRIPT = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/setRC.tcl")
+RC_RULES = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/rcx_patterns.rules")
 
 CELLS = ["BUFx4f", "BUFx6f", "BUFx8", "BUFx10", "BUFx12f"]
 FLAVOURS = ["L", "SL"]
@@ -429,5 +434,181 @@ def main():
     print("\n".join(rows + notes))
 
 
+# ============================================================================
+# Neighbour patterns on M6
+# ============================================================================
+# The trunk is 0.032 um wide on a 0.064 um pitch, so a neighbour on the next
+# track is 0.032 um away and one across a free track 0.096 um. The
+# extraction writes no supply net, so the coupling to a supply wire is
+# ground capacitance and the coupling factor leaves it as it is.
+PATTERN_CELL = "BUFx12f_ASAP7_75t_SL"
+PATTERN_TAP = 45.0
+PATTERNS = {
+    "a": ("trunk, TRUNK, trunk", [("trunk", 0.032), ("trunk", 0.032)]),
+    "b": ("shield, TRUNK, free, trunk", [("shield", 0.032), ("trunk", 0.096)]),
+    "c": ("shield, TRUNK, shield", [("shield", 0.032), ("shield", 0.032)]),
+    "d": ("trunk, TRUNK, free, trunk", [("trunk", 0.032), ("trunk", 0.096)]),
+    "e": ("trunk, free, TRUNK, free, trunk", [("trunk", 0.096), ("trunk", 0.096)]),
+}
+# The lane's M5 below and the taps' M7 above, and M5 below alone
+CONTEXTS = ["OVER 5 UNDER 7", "OVER 5"]
+FACTORS = [1, 2]
+
+
+def read_rules(context):
+    """M6 resistance (kohm/um) and its rows of spacing, coupling and fringe
+    capacitance (fF/um) for one context of the rules file."""
+    with open(RC_RULES) as handle:
+        lines = [line.strip() for line in handle]
+    resistance = None
+    rows = []
+    for index, line in enumerate(lines):
+        if line == "Metal 6 RESOVER 0":
+            resistance = float(lines[index + 2].split()[3])
+        if line == f"Metal 6 {context}":
+            for row in lines[index + 2:]:
+                if row == "END DIST":
+                    break
+                distance, coupling, fringe, _ = (float(v) for v in row.split())
+                rows.append((distance, coupling * 1000.0, fringe * 1000.0))
+    if resistance is None or not rows:
+        sys.exit(f"trunk_study: no M6 table '{context}' in {RC_RULES}")
+    return resistance, rows
+
+
+def side_caps(rows, distance):
+    """Coupling and fringe per um at a spacing, linear between the rows."""
+    for (low, coupling_low, fringe_low), (high, coupling_high, fringe_high) in zip(rows, rows[1:]):
+        if low <= distance <= high:
+            share = (distance - low) / (high - low)
+            return (coupling_low + share * (coupling_high - coupling_low),
+                    fringe_low + share * (fringe_high - fringe_low))
+    sys.exit(f"trunk_study: spacing {distance} um outside the M6 table")
+
+
+def pattern_caps(rows, sides):
+    """Ground and coupling capacitance per um of a trunk between two sides."""
+    ground = coupling = 0.0
+    for kind, distance in sides:
+        side_coupling, fringe = side_caps(rows, distance)
+        ground += fringe
+        if kind == "shield":
+            ground += side_coupling
+        else:
+            coupling += side_coupling
+    return ground, coupling
+
+
+def write_pattern_tcl(path, cases):
+    pins = " ".join(probe_pins("every"))
+    lines = [
+        "set kit_flavours {R L SL}",
+        "source flow/common/kit.tcl",
+        "foreach lib [kit_libs SS] { read_liberty $lib }",
+        f"set results [open {OUT}/patterns_ss.txt w]",
+        "",
+    ]
+    for key, spef in cases:
+        lines += [
+            f"read_verilog {OUT}/trunk_every.v",
+            f"link_design {module_name('every', PATTERN_CELL)}",
+            f"read_spef {spef}",
+            "create_clock -name core_clk -period 1000",
+            "set_input_delay 0 -clock core_clk [get_ports in]",
+            "set_input_transition 20 [get_ports in]",
+            "report_worst_slack -max",
+            f"foreach pin {{{pins}}} {{",
+            "  set p [get_pins $pin]",
+            f'  puts $results "{key} $pin [get_property $p arrival_max_rise]'
+            " [get_property $p arrival_max_fall] [get_property $p slew_max_rise]"
+            ' [get_property $p slew_max_fall]"',
+            "}",
+        ]
+    lines += ["close $results", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def span_delays(pins):
+    """Worst full span (repeater input to the next) and the hop to lane 7."""
+    channels = PLANS["every"]
+    worst = 0.0
+    for start, end in zip(channels, channels[1:]):
+        for edge in (0, 1):
+            worst = max(worst, pins[f"r{end}/A"][edge] - pins[f"r{start}/A"][edge])
+    last_taps = [f"{prefix}_7/{pin}" for _, prefix, names in SELECT for pin in names]
+    total = max(max(pins[p][0], pins[p][1]) for p in last_taps)
+    return worst, total
+
+
+def patterns_main():
+    os.makedirs(OUT, exist_ok=True)
+    layers, vias = read_rc()
+    write_verilog("every", f"{OUT}/trunk_every.v")
+
+    cases = []
+    figures = {}
+    for context in CONTEXTS:
+        resistance, rows = read_rules(context)
+        for name, (_, sides) in PATTERNS.items():
+            ground, coupling = pattern_caps(rows, sides)
+            figures[(context, name)] = (ground, coupling, resistance)
+            for factor in FACTORS:
+                case = dict(layers)
+                case["M6"] = (resistance, ground + factor * coupling)
+                nets = build_nets("every", PATTERN_TAP, case, vias)
+                spef = f"{OUT}/pattern_{context.replace(' ', '_')}_{name}_x{factor}.spef"
+                write_spef(nets, case, 1.0, spef)
+                cases.append((f"{context.replace(' ', '_')} {name} {factor}", spef))
+
+    write_pattern_tcl(f"{OUT}/patterns_ss.tcl", cases)
+    run_sta(f"{OUT}/patterns_ss.tcl")
+
+    timing = {}
+    with open(f"{OUT}/patterns_ss.txt") as handle:
+        for line in handle:
+            context, name, factor, pin, *values = line.split()
+            if len(values) != 4:
+                sys.exit(f"trunk_study: unparsed timing line: {line.strip()}")
+            timing.setdefault((context.replace("_", " "), name, int(factor)), {})[pin] = [float(v) for v in values]
+
+    header = (f"{'context':<15} {'pattern':<3} {'neighbours':<31} {'ground':>7} {'coupling':>8}"
+              f" {'total':>6} {'span x1':>8} {'span x2':>8} {'added':>6} {'hop x1':>7} {'hop x2':>7}")
+    units = (f"{'':<15} {'':<3} {'':<31} {'fF/um':>7} {'fF/um':>8} {'fF/um':>6} {'ps':>8}"
+             f" {'ps':>8} {'ps':>6} {'ps':>7} {'ps':>7}")
+    rows = [header, units]
+    for context in CONTEXTS:
+        for name, (label, _) in PATTERNS.items():
+            ground, coupling, resistance = figures[(context, name)]
+            results = {}
+            for factor in FACTORS:
+                pins = timing.get((context, name, factor))
+                if not pins:
+                    sys.exit(f"trunk_study: no timing for {context} {name} x{factor}")
+                results[factor] = span_delays(pins)
+            rows.append(
+                f"{context:<15} {name:<3} {label:<31} {ground:>7.4f} {coupling:>8.4f}"
+                f" {ground + coupling:>6.4f} {results[1][0]:>8.1f} {results[2][0]:>8.1f}"
+                f" {results[2][0] - results[1][0]:>6.1f} {results[1][1]:>7.1f} {results[2][1]:>7.1f}"
+            )
+        rows.append("")
+    notes = [
+        f"M6 {resistance * 1000:.2f} ohm/um and the capacitance of each context from {RC_RULES},",
+        "linear between the table's spacings; a supply wire's coupling counts as ground.",
+        f"Span: {SPAN:.3f} um of M6 from a {PATTERN_CELL} input to the next, with its tap",
+        f"({PATTERN_TAP:g} um of M7 to four select pins) at the middle, at SS, worst edge and span.",
+        "Hop: the seven spans from the launch buffer's input to the lane 7 tap pins.",
+        "x2: the coupling part doubled, for both switching neighbours going the other way.",
+    ]
+    with open(f"{OUT}/patterns.txt", "w") as handle:
+        handle.write("\n".join(rows + notes) + "\n")
+    print("\n".join(rows + notes))
+
+
 if __name__ == "__main__":
-    main()
+    parser = argparse.ArgumentParser(description="one-trunk study of the crossbar trunks")
+    parser.add_argument("--patterns", action="store_true", help="time one span for the M6 neighbour patterns")
+    if parser.parse_args().patterns:
+        patterns_main()
+    else:
+        main()
