@@ -171,19 +171,22 @@ $(LANE_BUILD)/views/xtc_lane_%.lib: $(LANE_BUILD)/final.odb flow/xtc_lane/views.
 
 $(LANE_BUILD)/views/xtc_lane.abstract.lef: $(LANE_BUILD)/views/xtc_lane_SS.lib
 
-# The top's M6 straps over the lane row (flow/xtc_top/pdn.tcl): one of each
-# net every 2.7 um, VSS 0.675 um and VDD 2.025 um above the lane's origin.
-# The abstract gives each M5 supply stripe a shape for each strap that crosses
-# it, so that a solver draws the lane's current along the stripe, not at its
-# middle; lane_feeds.py fails if the top's straps and these shapes disagree.
-LANE_STRAP_PITCH   := 2.7
-LANE_STRAP_OFFSETS := VSS=0.675 VDD=2.025
+# The supply wires of the top's trunk band over the lane row, track by track
+# in flow/xtc_top/trunk_band.tsv (scripts/trunk_band.py), which the top's grid
+# builds. The abstract gives each M5 supply stripe a shape for each wire that
+# crosses it, so that a solver draws the lane's current along the stripe, not
+# at its middle; lane_feeds.py fails if the top's wires and these shapes
+# disagree.
+LANE_TRUNK_BAND := flow/xtc_top/trunk_band.tsv
+
+# The three 0.288 um straps that the top's grid builder adds over the lane
+# row (flow/xtc_top/pdn.tcl), above the lane's origin
+LANE_GRID_STRAPS := VSS=50.706 VDD=52.114 VSS=57.810
 
 $(LANE_BUILD)/place_views/xtc_lane.abstract.lef: $(LANE_BUILD)/place_views/xtc_lane_SS.lib
 
-$(LANE_BUILD)/%/xtc_lane.lef: $(LANE_BUILD)/%/xtc_lane.abstract.lef scripts/lane_abstract.py
-	$(PYTHON) scripts/lane_abstract.py $< -o $@ --pitch $(LANE_STRAP_PITCH) \
-	    $(LANE_STRAP_OFFSETS:%=--strap %)
+$(LANE_BUILD)/%/xtc_lane.lef: $(LANE_BUILD)/%/xtc_lane.abstract.lef scripts/lane_abstract.py $(LANE_TRUNK_BAND)
+	$(PYTHON) scripts/lane_abstract.py $< -o $@ --band $(LANE_TRUNK_BAND) $(LANE_GRID_STRAPS:%=--strap %)
 
 lane-views: $(LANE_VIEW_CORNERS:%=$(LANE_BUILD)/views/xtc_lane_%.lib) $(LANE_BUILD)/views/xtc_lane.lef
 
