@@ -13,12 +13,9 @@
 # bank's lane, so that a bit passes one repeater for each channel between
 # the two lanes. Each tap is a branch of its span that drops on M7 over the
 # victim lane to the bank below, so that no tap takes M6 from the trunks.
-# The lanes with the longest chains take the lowest tracks, whose drops
-# are the shortest, and a supply strap runs every 1.35 um between groups of
-# trunks.
+# The tracks come from the band's plan (trunk_band.tsv).
 set trunk_cell BUFx12f_ASAP7_75t_SL
 set trunk_columns {-2.7 -0.9 0.9 2.7}
-set trunk_order   {{0 7} {1 6} {2 5} {3 4}}
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -49,6 +46,17 @@ proc lane_at {x} {
         }
     }
     return 7
+}
+
+# The lane whose select bank a sink serves: the bank's region
+# (crossbar.tcl), or for any other sink, such as the snapshot's registers,
+# the lane at its place.
+proc victim_of {inst} {
+    set region [$inst getRegion]
+    if {$region ne "NULL" && [regexp {^select_bank_([0-9]+)$} [$region getName] -> lane]} {
+        return $lane
+    }
+    return [lane_at [ord::dbu_to_microns [lindex [$inst getLocation] 0]]]
 }
 
 # Channel that taps the bank of a victim lane for a source lane
@@ -110,47 +118,40 @@ foreach row [$block getRows] {
 # ----------------------------------------------------------------------------
 # Tracks
 # ----------------------------------------------------------------------------
-# The M6 tracks over the lane row that keep clear of every supply strap
-# (pdn.tcl), and of those an even share, one for each trunk. Spread evenly
-# over the row instead, trunks fell on the straps' tracks and the global
-# routes staircased round them at 100 to 130 ps a span (run record R10).
+# Every trunk has its own M6 track in the band's plan (trunk_band.tsv): the
+# lanes with seven- and six-span chains, 0 and 7, then 1 and 6, in the long
+# band at the lowest tracks, whose drops to the banks are the shortest, each
+# trunk with a supply wire on one side and a free track on the other; lanes
+# 2 and 5, then 3 and 4, in the middle band in pairs with a free track. With
+# each trunk beside another at the minimum spacing, R10's hops from lane 0
+# to 7 and back missed by 183 and 229 ps with the coupling doubled.
+source flow/xtc_top/trunk_band.tcl
+set trunk_order {long {{0 7} {1 6}} middle {{2 5} {3 4}}}
+
+# The band's supply wires must stand where the plan has them (pdn.tcl)
 set m6 [[ord::get_db_tech] findLayer M6]
-set strap_boxes {}
+set wire_width [$m6 getWidth]
+set planned [dict create]
+foreach {y net} [trunk_band_shields] {
+    dict set planned [ord::microns_to_dbu $y] $net
+}
+set seen [dict create]
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $m6} {
-                lappend strap_boxes [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+            if {[$box isVia] || [$box getTechLayer] ne $m6 || [$box getDY] != $wire_width} continue
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {![dict exists $planned $centre] || [dict get $planned $centre] ne $net_name} {
+                error "crossbar_trunks: a $net_name M6 wire at [ord::dbu_to_microns $centre] um is not in the band's plan"
             }
+            dict set seen $centre 1
         }
     }
 }
-set strap_boxes [lsort -unique -real -index 0 $strap_boxes]
-set clearance [expr {[ord::dbu_to_microns [$m6 getSpacing]] + [ord::dbu_to_microns [$m6 getWidth]] / 2.0}]
-set free_tracks {}
-foreach track_y [[$block findTrackGrid $m6] getGridY] {
-    set y [ord::dbu_to_microns $track_y]
-    if {$y < $trunk_bottom || $y > $trunk_top} continue
-    set clear 1
-    foreach box $strap_boxes {
-        lassign $box low high
-        if {$y > $low - $clearance && $y < $high + $clearance} {
-            set clear 0
-            break
-        }
-    }
-    if {$clear} {
-        lappend free_tracks $y
-    }
+if {[dict size $seen] != [dict size $planned]} {
+    error "crossbar_trunks: [dict size $seen] of the band's [dict size $planned] supply wires are in the grid"
 }
 
-# Each pair of lanes in trunk_order takes the next quarter of the tracks,
-# from the lowest up, bit by bit and lane by lane. A span carries the drops
-# of its taps from the trunk's height to the banks, so the lanes whose
-# chains cross the most channels take the lowest tracks. Interleaved over
-# the whole row, a trunk of lane 0 near the lanes' top crossed seven spans
-# of 85 um drops and missed the hop by 167 ps on global routes (run record
-# R10).
 set trunk_bits {}
 foreach iterm [[$block findInst u_lane0] getITerms] {
     set pin [[$iterm getMTerm] getName]
@@ -160,22 +161,38 @@ foreach iterm [[$block findInst u_lane0] getITerms] {
 }
 set trunk_bits [lsort -dictionary $trunk_bits]
 set trunk_count [expr {8 * [llength $trunk_bits]}]
-if {[llength $free_tracks] < $trunk_count} {
-    error "crossbar_trunks: [llength $free_tracks] free M6 tracks over the lane row for $trunk_count trunks"
-}
 set track 0
-foreach pair $trunk_order {
-    foreach pin $trunk_bits {
-        foreach source $pair {
-            set trunk_track($source,$pin) $track
-            set index [expr {round($track * ([llength $free_tracks] - 1) / ($trunk_count - 1.0))}]
-            set trunk_height($track) [lindex $free_tracks $index]
-            incr track
+dict for {band pairs} $trunk_order {
+    set heights [trunk_band_trunks $band]
+    if {[llength $heights] != 2 * [llength $pairs] * [llength $trunk_bits]} {
+        error "crossbar_trunks: the $band band has [llength $heights] tracks for\
+            [expr {2 * [llength $pairs] * [llength $trunk_bits]}] trunks"
+    }
+    set slot 0
+    foreach pair $pairs {
+        foreach pin $trunk_bits {
+            foreach source $pair {
+                set trunk_track($source,$pin) $track
+                set trunk_height($track) [lindex $heights $slot]
+                incr slot
+                incr track
+            }
         }
     }
 }
-puts [format "crossbar_trunks: %d trunks on %d of %d free M6 tracks over the lane row" \
-    $trunk_count $trunk_count [llength $free_tracks]]
+if {$track != $trunk_count} {
+    error "crossbar_trunks: $track tracks planned for $trunk_count trunks"
+}
+
+# The free tracks are left open to the routers. Blocked for the global
+# router, even in the long band alone, they left it no track to spare:
+# 1,329 gcell edges over on M6 and spans sent round through the strip
+# (run record R13, candidates A, C and D). Blocked for the detailed router
+# alone, the global routes that used them left it 1,408 violations at the
+# blockages (candidate B). How many stay free is measured on the routed
+# layout (scripts/trunk_tracks.py).
+puts [format "crossbar_trunks: %d trunks on the band's tracks, %d supply wires, %d free tracks" \
+    $trunk_count [dict size $seen] [llength [trunk_band_free]]]
 
 # ----------------------------------------------------------------------------
 # Trunks
@@ -211,7 +228,7 @@ for {set source 0} {$source < 8} {incr source} {
         set local 0
         foreach sink $sinks {
             $sink disconnect
-            set victim [lane_at [ord::dbu_to_microns [lindex [[$sink getInst] getLocation] 0]]]
+            set victim [victim_of [$sink getInst]]
             if {$victim == $source} {
                 $sink connect $root
                 incr local

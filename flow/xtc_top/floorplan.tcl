@@ -142,9 +142,9 @@ source flow/xtc_top/pins.tcl
 source flow/xtc_top/pdn.tcl
 
 # ----------------------------------------------------------------------------
-# Checks and database
+# Database
 # ----------------------------------------------------------------------------
-check_power_grid -net VDD
-check_power_grid -net VSS
-
+# The lanes join the grid only through the trunk band's vias, which go in
+# before detailed routing, so the grid's connectivity is checked there
+# (route.tcl).
 save_stage $build_dir floorplan

@@ -43,13 +43,13 @@ add_pdn_stripe -grid core -layer M9 -width 2.000 -pitch 10.80 -offset 10.00
 # M6 by region
 # ----------------------------------------------------------------------------
 # The south strip keeps a strap of each net every 10.8 um, since a denser
-# grid overflowed its routes (run record R07). Over the lane row the crossbar
-# trunks take 776 of the M6 tracks, and the straps are interleaved through
-# them instead: one of each net every 2.7 um, 1.35 um apart, at the kit's
-# 0.16 um step of width, which leaves 34 free tracks a period. Straps of
-# 0.288 um left the global routes short of tracks there (run record R10). Every lane supply pin then meets a
-# strap of its net every 2.7 um, the channel stacks get M6 landings as
-# often, and each group of trunks has a strap on either side.
+# grid overflowed its routes (run record R07). Over the lane row M6 is the
+# crossbar trunks' band, planned track by track in trunk_band.tsv
+# (scripts/trunk_band.py): its supply wires are at the minimum width on their
+# tracks, the long lanes' trunks each with a wire on one side and a free track
+# on the other, and they replace R10's 0.16 um straps. Every lane supply pin
+# meets a wire of its net every 0.51 um under the long trunks and every 2.6 um
+# under the middle ones, and the channel stacks land on the same wires.
 proc m6_strap {y net width} {
     global pdn_core_bottom
     add_pdn_stripe -grid core -layer M6 -width $width -pitch 10.0 \
@@ -64,12 +64,10 @@ for {set y $m6_strip_first} {$y + 0.5 < $lane_south} {set y [expr {$y + 10.8}]} 
     }
 }
 
-set m6_lane_pitch 2.7
-set m6_lane_periods [expr {int(floor(($lane_north - $lane_south) / $m6_lane_pitch))}]
-for {set period 0} {$period < $m6_lane_periods} {incr period} {
-    set base [expr {$lane_south + $period * $m6_lane_pitch}]
-    m6_strap [expr {$base + 0.675}] VSS 0.160
-    m6_strap [expr {$base + 2.025}] VDD 0.160
+source flow/xtc_top/trunk_band.tcl
+set band_wire_width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M6] getWidth]]
+foreach {y net} [trunk_band_shields] {
+    m6_strap $y $net $band_wire_width
 }
 
 m6_strap [expr {$lane_north + 1.6}] VDD 0.288
@@ -199,4 +197,19 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "pdn: $cut local strap shapes and vias cut"
-puts [format "pdn: M6 over the lane row, %d periods of %.2f um" $m6_lane_periods $m6_lane_pitch]
+
+# ----------------------------------------------------------------------------
+# Straps the grid builder adds
+# ----------------------------------------------------------------------------
+# The kit generates M5 to M6 vias only between wires of 0.024 and 0.032 um,
+# or onto M6 of 0.288 um, so the grid leaves the band's wires without a via
+# to the lanes' M5 supply pins and to the channel straps, and the grid
+# builder adds three 0.288 um straps over the lane row (VSS at 87.696 and
+# 94.800 um, VDD at 89.104 um), which cross some of the middle trunks'
+# tracks. They stay: with them taken out, placement and the first global
+# route came out with 3,142 tracks of overflow against 77 (run record R13,
+# candidates C to G against B and H). The band's vias to M5 go in before
+# detailed routing (trunk_band_vias in trunk_band.tcl).
+
+puts [format "pdn: M6 over the lane row, %d supply wires of %.3f um on the trunk band's tracks" \
+    [expr {[llength [trunk_band_shields]] / 2}] $band_wire_width]

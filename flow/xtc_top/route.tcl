@@ -26,6 +26,13 @@ foreach flavour $kit_flavours {
 }
 filler_placement $fill_cells
 global_connect
+
+# The trunk band's supply wires meet the lanes' M5 pins and the channel
+# straps by vias of their own
+source flow/xtc_top/trunk_band.tcl
+trunk_band_vias $lane_cell
+check_power_grid -net VDD
+check_power_grid -net VSS
 check_placement -verbose
 
 # ============================================================================

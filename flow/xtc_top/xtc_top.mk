@@ -23,7 +23,7 @@ SRAM_LIB       := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 
 TOP_VIEWER      = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: top-synth top-floorplan top-place top-early top-cts top-route top-final top-ir top-signoff top-congestion
+.PHONY: trunk-band top-synth top-floorplan top-place top-early top-cts top-route top-final top-ir top-signoff top-congestion
 
 # Every stage of this level runs on its own thread count and reads the same
 # views, so the settings go to each of its files.
@@ -56,11 +56,16 @@ top-synth: $(TOP_BUILD)/synth.v
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.v $(TOP_SCRIPTS) \
                               flow/xtc_top/floorplan.tcl flow/xtc_top/crossbar.tcl \
                               flow/xtc_top/pins.tcl flow/xtc_top/pdn.tcl \
+                              flow/xtc_top/trunk_band.tcl flow/xtc_top/trunk_band.tsv \
                               flow/xtc_lane/scan_swap.tcl FORCE
 	@$(STAMP) $(LANE_LEF)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 	$(call layout,flow/xtc_top/floorplan.tcl,$(TOP_BUILD)/logs/floorplan.log)
+
+# The trunk band's M6 track plan, committed with its generator
+trunk-band:
+	$(PYTHON) scripts/trunk_band.py -o flow/xtc_top/trunk_band.tsv
 
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 
@@ -112,7 +117,8 @@ top-cts: $(TOP_BUILD)/cts.odb
 # ----------------------------------------------------------------------------
 # Global route and repair
 # ----------------------------------------------------------------------------
-$(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.odb $(TOP_LATER) flow/xtc_top/grt.tcl flow/xtc_top/crossbar_trunks.tcl FORCE
+$(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.odb $(TOP_LATER) flow/xtc_top/grt.tcl flow/xtc_top/crossbar_trunks.tcl \
+                        flow/xtc_top/trunk_band.tcl flow/xtc_top/trunk_band.tsv FORCE
 	@$(STAMP)
 
 $(TOP_BUILD)/grt.odb $(TOP_BUILD)/grt.def &: $(TOP_BUILD)/grt.stamp
@@ -128,7 +134,8 @@ top-congestion: $(TOP_BUILD)/grt.odb flow/common/congestion_map.py
 # ----------------------------------------------------------------------------
 # Fill and detailed route
 # ----------------------------------------------------------------------------
-$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.odb $(TOP_SCRIPTS) $(TOP_LATER_HOOKS) flow/xtc_top/route.tcl FORCE
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.odb $(TOP_SCRIPTS) $(TOP_LATER_HOOKS) flow/xtc_top/route.tcl \
+                          flow/xtc_top/trunk_band.tcl flow/xtc_top/trunk_band.tsv FORCE
 	@$(STAMP)
 
 $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.def &: $(TOP_BUILD)/route.stamp

@@ -1,0 +1,134 @@
+# ============================================================================
+# trunk_tracks.py : where the routed crossbar spans run against the band plan
+# ============================================================================
+# Reads a routed DEF of the top and the trunk band's plan, and measures for
+# the spans (the nets that trunk repeaters drive) of the long lanes (0, 1, 6
+# and 7) and the middle lanes apart: the M6 wire over the lanes, the share on
+# each span's longest track, what kind of track that is in the plan (trunk or
+# free, in which band, or off the band), and each layer's wire. It also sums
+# the M6 over the lanes that lies on the plan's free tracks. A measurement
+# for the run records; it exits 1 only when it cannot read its inputs.
+import argparse
+import collections
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file")
+parser.add_argument("--band", required=True)
+parser.add_argument("--lane-width", type=float, default=85.968)
+args = parser.parse_args()
+
+plan = {}
+with open(args.band) as file:
+    header = None
+    for line in file:
+        if line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if header is None:
+            header = fields
+            continue
+        row = dict(zip(header, fields))
+        plan[round(float(row["y"]) * 1000)] = (row["role"], row["band"])
+if not plan:
+    sys.exit(f"trunk_tracks: no track in {args.band}")
+
+units = None
+lanes = []
+nets = {}
+section = None
+name = None
+text = []
+with open(args.def_file) as file:
+    for line in file:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        elif line.startswith("COMPONENTS"):
+            section = "components"
+        elif line.startswith("NETS"):
+            section = "nets"
+        elif line.startswith("END COMPONENTS") or line.startswith("END NETS"):
+            if name is not None:
+                nets[name] = " ".join(text)
+                name = None
+            section = None
+        elif section == "components":
+            match = re.match(r"\s*- u_lane\d xtc_lane .*\( (-?\d+) (-?\d+) \)", line)
+            if match:
+                lanes.append(int(match.group(1)))
+        elif section == "nets":
+            start = re.match(r"\s*- (\S+)", line)
+            if start:
+                if name is not None:
+                    nets[name] = " ".join(text)
+                name = start.group(1)
+                text = [line]
+            else:
+                text.append(line)
+if units is None or len(lanes) != 8:
+    sys.exit(f"trunk_tracks: no units or not eight lanes in {args.def_file}")
+spans_x = [(x, x + round(args.lane_width * units)) for x in lanes]
+
+
+def over_lanes(low, high):
+    return sum(max(0, min(high, right) - max(low, left)) for left, right in spans_x)
+
+
+def segments(body):
+    result = []
+    for part in re.split(r"\+ (?:ROUTED|FIXED)|\bNEW\b", body)[1:]:
+        words = part.split()
+        if not words:
+            continue
+        last = None
+        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", part):
+            x = last[0] if x == "*" else int(x)
+            y = last[1] if y == "*" else int(y)
+            if last is not None and (x, y) != last:
+                result.append((words[0], last, (x, y)))
+            last = (x, y)
+    return result
+
+
+groups = {"long": {0, 1, 6, 7}, "middle": {2, 3, 4, 5}}
+figures = {group: {"spans": 0, "m6": 0.0, "main": 0.0, "kinds": collections.Counter(),
+                   "layers": collections.Counter()} for group in groups}
+free_use = collections.Counter()
+for net, body in nets.items():
+    driver = re.search(r"\( xbar_trunk_(\d+)_\S+ Y \)", body)
+    by_track = collections.Counter()
+    for layer, start, end in segments(body):
+        length = (abs(end[0] - start[0]) + abs(end[1] - start[1])) / units
+        if driver:
+            group = next(g for g, members in groups.items() if int(driver.group(1)) in members)
+            figures[group]["layers"][layer] += length
+        if layer == "M6" and start[1] == end[1]:
+            over = over_lanes(min(start[0], end[0]), max(start[0], end[0])) / units
+            if driver:
+                by_track[start[1]] += over
+            if plan.get(start[1], ("", ""))[0] == "free":
+                free_use["spans" if driver else "other nets"] += over
+    if not driver or not by_track:
+        continue
+    record = figures[group]
+    track, length = by_track.most_common(1)[0]
+    record["spans"] += 1
+    record["m6"] += sum(by_track.values())
+    record["main"] += length
+    role, band = plan.get(track, ("off the band", ""))
+    record["kinds"][f"{role} {band}".strip()] += 1
+
+if not any(record["spans"] for record in figures.values()):
+    sys.exit(f"trunk_tracks: no span in {args.def_file}")
+for group, record in figures.items():
+    share = 100.0 * record["main"] / record["m6"] if record["m6"] else 0.0
+    kinds = ", ".join(f"{kind} {count}" for kind, count in record["kinds"].most_common())
+    layers = ", ".join(f"{layer} {length:.0f}" for layer, length in sorted(record["layers"].items()))
+    print(f"trunk_tracks: {group} lanes, {record['spans']} spans with M6 over the lanes, "
+          f"{record['m6']:.0f} um, {share:.0f}% on each span's longest track")
+    print(f"trunk_tracks: {group} lanes, longest track by kind: {kinds}")
+    print(f"trunk_tracks: {group} lanes, wire by layer (um): {layers}")
+total_free = sum(1 for role, _ in plan.values() if role == "free") * 8 * args.lane_width
+print(f"trunk_tracks: M6 over the lanes on free tracks: spans {free_use['spans']:.0f} um, "
+      f"other nets {free_use['other nets']:.0f} um, of {total_free:.0f} um of free track")
