@@ -54,6 +54,138 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
     {*}[hook_options clock_tree]
 
 # ----------------------------------------------------------------------------
+# Planned arrivals of the crossbar registers
+# ----------------------------------------------------------------------------
+# The crossbar hop gains the time by which the launch registers are clocked
+# early and the capture registers late. The tree builder ignores latencies
+# set on pins, so both groups are built into the finished tree. The capture
+# registers of each leaf get a buffer of their own behind the leaf. The
+# launch registers of each leaf move to a new buffer on the net two levels
+# above the leaf, which skips two buffers. That buffer is best placed beside
+# the leaf's parent buffer, where its net already runs, so that the other
+# branches on the net keep their delay. It moves towards its registers only
+# where its slew or its offset asks for it.
+source flow/xtc_lane/arrivals.tcl
+
+set offset_target     27.5
+set offset_window     2.5
+set offset_slew_limit 45.0
+set offset_cells {
+    BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L
+    BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L
+}
+
+proc input_net_of_driver {net} {
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    get_nets -of_objects [get_pins [get_full_name $driver]/A]
+}
+
+proc centre_of {pins} {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        lassign [$inst getLocation] x y
+        lappend xs [ord::dbu_to_microns $x]
+        lappend ys [ord::dbu_to_microns $y]
+    }
+    list [mean_of $xs] [mean_of $ys]
+}
+
+proc driver_location {net} {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    lmap value [$inst getLocation] {ord::dbu_to_microns $value}
+}
+
+# The buffer's own place and then the others are tried in turn, each with
+# every cell, until one gives an offset at SS within the window about the
+# target and the slew limit. Else the nearest offset found is kept.
+proc choose_offset_cell {buffer pins places nominal target} {
+    global offset_cells offset_slew_limit offset_window
+    set name [$buffer getName]
+    set best {}
+    set places [linsert $places 0 [lmap value [$buffer getLocation] {ord::dbu_to_microns $value}]]
+    set current [lindex $places 0]
+    foreach place $places {
+        if {$place ne $current} {
+            place_inst -name $name -location $place
+            set current $place
+        }
+        foreach cell $offset_cells {
+            replace_cell $name $cell
+            estimate_parasitics -placement
+            set offset [expr {[mean_of [late_arrivals $pins SS]] - $nominal}]
+            set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+            if {$slew <= $offset_slew_limit &&
+                (![llength $best] || abs($offset - $target) < abs([lindex $best 1] - $target))} {
+                set best [list $cell $offset $slew $place]
+            }
+        }
+        if {[llength $best] && abs([lindex $best 1] - $target) <= $offset_window} {
+            break
+        }
+    }
+    if {![llength $best]} {
+        error "cts: no cell drives [llength $pins] registers under $offset_slew_limit ps of slew"
+    }
+    lassign $best cell offset slew place
+    if {$place ne $current} {
+        place_inst -name $name -location $place
+    }
+    replace_cell $name $cell
+    set_dont_touch $name
+    puts [format "cts: %-24s %2d registers  %-20s offset %+6.1f ps  slew %4.1f ps at SS" \
+        $name [llength $pins] $cell $offset $slew]
+}
+
+estimate_parasitics -placement
+set launch_pins  [crossbar_clock_pins launch]
+set capture_pins [crossbar_clock_pins capture]
+set nominal      [mean_arrival core_clk SS]
+
+set branches {}
+foreach {group pins} [list capture $capture_pins launch $launch_pins] {
+    set leaves {}
+    foreach pin $pins {
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {leaf leaf_pins} $leaves {
+        set centre [centre_of $leaf_pins]
+        if {$group eq "capture"} {
+            set buffer [insert_buffer -net [get_nets $leaf] -load_pins $leaf_pins \
+                -buffer_cell BUFx4_ASAP7_75t_L -buffer_name core_clk_late -net_name core_clk_late \
+                -location $centre]
+            set places {}
+        } else {
+            set parent [input_net_of_driver [get_nets $leaf]]
+            set upper  [input_net_of_driver $parent]
+            set near   [driver_location $parent]
+            set middle [lmap a $near b $centre {expr {($a + $b) / 2}}]
+            set buffer [insert_buffer -net [get_nets $leaf] -load_pins $leaf_pins \
+                -buffer_cell BUFx4_ASAP7_75t_L -buffer_name core_clk_early -net_name core_clk_early \
+                -location $near]
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect [$block findNet [get_full_name $upper]]
+            set places [list $middle $centre]
+        }
+        lappend branches $group $buffer $leaf_pins $places
+    }
+}
+detailed_placement
+
+foreach {group buffer pins places} $branches {
+    set target [expr {$group eq "capture" ? $offset_target : -$offset_target}]
+    choose_offset_cell $buffer $pins $places $nominal $target
+}
+detailed_placement
+estimate_parasitics -placement
+report_crossbar_arrivals cts_offsets $corners
+
+# ----------------------------------------------------------------------------
 # core_clk held back to the lane tree
 # ----------------------------------------------------------------------------
 # In shift mode scan_clk drives both trees, and the port registers of both
