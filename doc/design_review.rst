@@ -214,6 +214,9 @@ The findings are listed in the following table.
        on the nominal tree, and the snapshot's first register in the top is padded for the early
        launch. The chains keep their stitching by location, and hold repair pads the few links
        from an early to a late register. Hold is checked flat at SS and FF in both modes.
+     - Fix built in the lane, whose final timing meets setup and hold at SS and FF in both
+       modes with the offsets in. The flat timing of both levels with them follows the top's
+       rebuild.
      - ``check-clocks`` against the planned arrivals, flat hold at SS and FF in both modes, the
        lane's whole sign-off, ``check-shares`` for the hold-buffer area
    * - R12
