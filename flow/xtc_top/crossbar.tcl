@@ -36,6 +36,72 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     set bank_cells($lane) {}
     set bank_area($lane) 0.0
 }
+# An inverter or buffer that synthesis shares among several banks, on a
+# broadcast bit, would carry the bit across the row with no trunk of its own.
+# Each bank gets its own copy, fed by the same net and driving only that
+# bank's loads. With the lane's planned arrivals synthesis shared one
+# inverter of a valid bit among seven banks (run record R13).
+set shared_split 0
+set progress 1
+while {$progress} {
+    set progress 0
+    foreach name [dict keys $bank_of] {
+        set lanes [lsort -unique [dict get $bank_of $name]]
+        if {[llength $lanes] == 1} continue
+        set inst   [$block findInst $name]
+        set master [$inst getMaster]
+        if {![regexp {^(INV|BUF)} [$master getName]]} {
+            error "crossbar: $name serves the select banks of lanes $lanes"
+        }
+        set input  [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        # Split from the banks back: only once every load serves one bank
+        set ready 1
+        foreach load [$output getITerms] {
+            if {![$load isInputSignal]} continue
+            set load_name [[$load getInst] getName]
+            if {[dict exists $bank_of $load_name] && [llength [lsort -unique [dict get $bank_of $load_name]]] != 1} {
+                set ready 0
+            }
+        }
+        if {!$ready} continue
+        foreach lane $lanes {
+            set copy [odb::dbInst_create $block $master ${name}_bank$lane]
+            set net  [odb::dbNet_create $block ${name}_bank${lane}_y]
+            [$copy findITerm A] connect $input
+            [$copy findITerm Y] connect $net
+            foreach load [$output getITerms] {
+                if {![$load isInputSignal]} continue
+                set load_name [[$load getInst] getName]
+                if {[dict exists $bank_of $load_name] && [lsort -unique [dict get $bank_of $load_name]] eq $lane} {
+                    $load disconnect
+                    $load connect $net
+                }
+            }
+            dict set bank_of ${name}_bank$lane $lane
+        }
+        # Loads outside the banks stay on the cell
+        set left 0
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal]} {
+                incr left
+            }
+        }
+        if {$left || [llength [$output getBTerms]]} {
+            puts "crossbar: $name keeps $left loads outside the select banks"
+        } else {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+        }
+        dict unset bank_of $name
+        incr shared_split
+        set progress 1
+    }
+}
+if {$shared_split} {
+    puts "crossbar: $shared_split cells shared among select banks copied into each bank"
+}
+
 dict for {name lanes} $bank_of {
     if {[llength $lanes] != 1} {
         error "crossbar: $name serves the select banks of lanes $lanes"
