@@ -56,23 +56,15 @@ set_output_delay {*}$core_arrival -min 0   $detector
 # ----------------------------------------------------------------------------
 # The hop from one lane's eb_q to another lane's agg_q is one cycle and spans
 # up to the whole lane row, so the lane keeps only what a port buffer needs:
-# 126 ps from the register's clock for eb_q's clock-to-output and the output
-# buffer, and 96 ps for the input buffer and agg_q's setup. The launch
-# registers are clocked about 29 ps before the mean arrival at SS and the
-# capture registers about 26 ps after it, and the budgets hand 25 ps of each
-# to the crossbar.
+# 126 ps from the clock for eb_q's clock-to-output and the output buffer, and
+# 96 ps for the input buffer and agg_q's setup. The rest is the crossbar's.
 set crossbar_out [get_ports {xb_dec_out[*] xb_valid_out}]
-set_output_delay {*}$core_arrival -max 775 $crossbar_out
+set_output_delay {*}$core_arrival -max 750 $crossbar_out
 set_output_delay {*}$core_arrival -min 0   $crossbar_out
 
-# The capture registers' 30 ps of hold margin counts from their own late
-# clock, 60 ps after the mean. The shortest hop, from a neighbour's early
-# launch register through its trunk and the select bank, must keep that in
-# the top's flat timing, and any padding it needs stands there, on the short
-# hops alone.
 set crossbar_in [get_ports {xb_agg_in[*] xb_agg_valid_in[*]}]
-set_input_delay {*}$core_arrival -max 805 $crossbar_in
-set_input_delay {*}$core_arrival -min 60  $crossbar_in
+set_input_delay {*}$core_arrival -max 780 $crossbar_in
+set_input_delay {*}$core_arrival -min 30  $crossbar_in
 
 # ----------------------------------------------------------------------------
 # Control and status ports, south edge

@@ -42,4 +42,4 @@ set_output_delay {*}$shift_arrival -min 0    $tester_outputs
 # functional minimum delay.
 set crossbar_in [get_ports {xb_agg_in[*] xb_agg_valid_in[*]}]
 set_input_delay {*}$shift_arrival -max 2000 $crossbar_in
-set_input_delay {*}$shift_arrival -min 60   $crossbar_in
+set_input_delay {*}$shift_arrival -min 30   $crossbar_in

@@ -206,17 +206,11 @@ The findings are listed in the following table.
        5 ps, as does every link out of an early one. Decisions from an early register to the
        snapshot lose hold in functional mode.
      - high
-     - Only the crossbar launch and capture registers are offset, early and late by about 29 and
-       26 ps at SS, and the measured arrivals are compared with the planned ones
-       (Sourwood-XTC Specification, section 5.1) in place of the 50 ps lane-to-lane figure. The
-       lane's crossbar input minimum counts from the capture registers' late clock, so the short
-       hops carry their hold padding in the top. The decisions for the error slice are captured
-       on the nominal tree, and the snapshot's first register in the top is padded for the early
-       launch. The chains keep their stitching by location, and hold repair pads the few links
-       from an early to a late register. Hold is checked flat at SS and FF in both modes.
-     - Fix built in the lane, whose final timing meets setup and hold at SS and FF in both
-       modes with the offsets in. The flat timing of both levels with them follows the top's
-       rebuild.
+     - No clock offsets are built, because the trunk plan closes the hop. Every group's planned
+       arrival is nominal (Sourwood-XTC Specification, section 5.1), and the measured arrivals
+       are compared with these in place of the 50 ps lane-to-lane figure. The lane's chains keep
+       their stitching. Hold is still checked flat at SS and FF in both modes.
+     - Does not arise, since no register is clocked early or late.
      - ``check-clocks`` against the planned arrivals, flat hold at SS and FF in both modes, the
        lane's whole sign-off, ``check-shares`` for the hold-buffer area
    * - R12

@@ -441,25 +441,20 @@ The table below gives the planned arrival of each group of ``core_clk`` sinks, t
 rising-edge arrival with OCV from the ``core_clk`` port, and every sink of a group must arrive within
 the tolerance either side of it.
 
-====================  ================================================================  =======  =======  ==============
-Group                 Sinks                                                             SS (ps)  FF (ps)  Tolerance (ps)
-====================  ================================================================  =======  =======  ==============
-Crossbar launch       the 97 registers that drive ``xb_dec_out`` and ``xb_valid_out``   515      355      25
-Crossbar capture      ``agg_q``, aggressor words and valid bits                         570      385      25
-Other lane registers  every other ``core_clk`` register of each lane                    520      345      50
-Top registers         the top's own ``core_clk`` registers                              520      345      50
-SRAM clock pins       the clock pins of the 16 SRAMs                                    520      345      50
-====================  ================================================================  =======  =======  ==============
+====================  ==================================================  =======  =======  ==============
+Group                 Sinks                                               SS (ps)  FF (ps)  Tolerance (ps)
+====================  ==================================================  =======  =======  ==============
+Crossbar launch       ``eb_q`` bits to ``xb_dec_out``, ``xb_valid_out``   520      345      50
+Crossbar capture      ``agg_q``, aggressor words and valid bits           520      345      50
+Other lane registers  every other ``core_clk`` register of each lane      520      345      50
+Top registers         the top's own ``core_clk`` registers                520      345      50
+SRAM clock pins       the clock pins of the 16 SRAMs                      520      345      50
+====================  ==================================================  =======  =======  ==============
 
-The crossbar groups are counted in each lane. Each lane's own ``core_clk`` tree clocks its crossbar
-launch registers early and its capture registers late against the other lane registers, by about
-29 and 26 ps at SS and about 16 and 14 ps at FF. That gives every crossbar hop about 55 ps of
-clock at SS, of which the lane's crossbar budgets pass 50 ps to the hop (section 9.3). The two
-groups are planned at the other lane registers' arrival in the lane's final timing, moved by these
-offsets, on the top's ``core_clk`` insertion of run R10. Their tolerance is narrower, since the tree
-sets their offsets and only the spread of the top's spine between lanes remains. Every other group is planned at the nominal arrival with the common window of 100 ps.
-The skew limit of 100 ps across the hierarchy applies to the measured arrivals of all groups with
-the offsets in, and the capture group's late edge lies under the 600 ps insertion limit.
+The crossbar groups are counted in each lane. Every group is planned at the nominal arrival, since
+the layout builds no clock offsets and the crossbar hop is closed by the trunk plan. The common
+window of 100 ps equals the skew limit across the hierarchy, and its late edge lies under the 600 ps
+insertion limit.
 
 6 Resets
 ========
@@ -767,21 +762,11 @@ same-direction switching speeds the hops between adjacent lanes and takes from t
 with the trunks' coupling doubled, and the hold of the adjacent hops at FF with the coupling
 removed. A miss is listed as a weakness with its figure.
 
-The hop's budget is flat timing of both levels at SS with OCV. Beside the trunk plan, each lane
-clocks its crossbar launch registers early and its capture registers late (section 5.1). In the
-lane's tree the capture registers of each leaf hang behind a buffer of their own, and the launch
-registers of each leaf on a buffer taken from the net two levels above the leaf, each buffer sized
-for its offset. The lane's crossbar budgets pass both offsets to the hop: the outputs carry 775 ps
-and the inputs 805 ps of delay after the mean arrival, and the inputs' minimum of 60 ps counts 30 ps
-from the capture registers' late clock, so the shortest hops must keep that in flat timing and carry
-their hold padding in the top.
-
-The decisions that reach the snapshot leave the lane on the same pins, so the snapshot's first
-register in the top sees the early launch as well and takes its hold padding there. Inside the lane
-the decisions for the error slice are captured by a register on the nominal tree. The offsets act in
-shift mode too, since the lane's tree lies below the point where ``scan_clk`` enters. The scan chains
-keep their stitching by location, and hold repair pads the few links from an early to a late
-register. Hold is checked in flat timing at SS and FF in both modes (``check-flat-timing``).
+The hop's budget is flat timing of both levels at SS with OCV. The trunk plan closes the hop
+without clock offsets, so every group of ``core_clk`` sinks is planned at the nominal arrival
+(section 5.1). The lane's scan chains keep their stitching, and no register is clocked early or
+late in shift mode. Hold is still checked in flat timing at SS and FF in both modes
+(``check-flat-timing``).
 
 9.4 FIR Stages
 --------------

@@ -39,10 +39,7 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 # section: the top's port buffer and north-channel wire delay the bundle and
 # its forwarded clock alike (10 ps of mismatch either way), the detector path
 # keeps 40 ps for the top, and the crossbar hop leaves the lane only what its
-# port buffers and registers need. The crossbar launch and capture registers
-# are clocked 25 to 30 ps either side of the mean arrival at SS, of which the
-# crossbar ports' budgets pass 25 ps each to the hop, and the inputs' minimum
-# counts from the capture registers' late clock.
+# port buffers and registers need.
 [[timing.port]]
 name      = ["soft_in*", "dec_in*"]
 modes     = ["func"]
@@ -57,12 +54,12 @@ output_ns = [0.0, 0.400]
 [[timing.port]]
 name      = ["xb_dec_out*", "xb_valid_out"]
 modes     = ["func"]
-output_ns = [0.0, 0.775]
+output_ns = [0.0, 0.750]
 
 [[timing.port]]
 name      = ["xb_agg_in*", "xb_agg_valid_in*"]
 modes     = ["func"]
-input_ns  = [0.060, 0.805]
+input_ns  = [0.030, 0.780]
 
 [[timing.port]]
 name      = ["coef_in*", "level_in*"]
@@ -84,7 +81,7 @@ output_ns = [0.0, 0.450]
 [[timing.port]]
 name      = ["xb_agg_in*", "xb_agg_valid_in*"]
 modes     = ["shift"]
-input_ns  = [0.060, 2.0]
+input_ns  = [0.030, 2.0]
 
 # In shift mode only the chains move, and the tester's strobes are slow
 [[timing.port]]

@@ -27,7 +27,6 @@ save_stage $build final
 # the fast corner's hold is timed on it too.
 source flow/xtc_lane/timing.tcl
 source flow/xtc_lane/report.tcl
-source flow/xtc_lane/arrivals.tcl
 define_lane_modes $corners
 
 extract_parasitics -ext_model_file $kit_rcx_rules
@@ -37,5 +36,4 @@ read_spef $spef
 read_lane_constraints
 
 report_clock_tree final $corners
-report_crossbar_arrivals final $corners
 report_stage final

@@ -73,7 +73,7 @@ $(LANE_BUILD)/place.def: $(LANE_BUILD)/place.odb
 # ----------------------------------------------------------------------------
 # Clock trees and repair
 # ----------------------------------------------------------------------------
-LANE_TIMING := flow/xtc_lane/timing.tcl flow/xtc_lane/report.tcl flow/xtc_lane/arrivals.tcl $(LANE_SDC)
+LANE_TIMING := flow/xtc_lane/timing.tcl flow/xtc_lane/report.tcl $(LANE_SDC)
 
 $(LANE_BUILD)/cts.stamp: $(LANE_SESSION) flow/xtc_lane/cts.tcl $(LANE_TIMING) FORCE
 	@$(STAMP)
