@@ -239,3 +239,63 @@ The findings are listed in the following table.
        and the final figure is reported beside it.
      - Closed, both outlines unchanged.
      - the die-area goals in the sign-off of both levels, ``check-shares`` for lane utilization
+
+4 Review of the Release 1.1 Revision
+====================================
+
+Release 1.0 signed off both levels with the crossbar hop as the block's weak point: with the
+trunks' coupling doubled it missed by 229.0 ps. The revision for release 1.1 (a trunk band with
+supply wires beside the long trunks, and planned clock arrivals in the lane) was read once more for
+its failures, each shown with a failing case. Run record R12 gives the hop's stages before the
+change, and run record R13 the candidate layouts and what was kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 29 13 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - R14
+     - The hop from lane 7 to lane 0 with its trunks between two minimum-width shields. A shield
+       puts grounded metal at 0.032 um where today's far trunk sits at 0.096 um, adding 13 to 16
+       ps a span as extracted; free tracks on both sides close the hop but leave the lane's M5
+       pins without an M6 crossing over about 50 um.
+     - high
+     - Each long trunk gets a shield on one side and a free track on the other, so its
+       capacitance stays as today and its doubled coupling falls from about 0.11 to 0.02 fF/um;
+       195 supply wires stay in the band.
+     - Fix built in part. The band is planned and built track by track, but the free tracks are
+       not blocked (blocked for either router, the routes found no track to spare or the
+       detailed router did not finish), so the routed spans use about 44% of their length. The
+       one-trunk study read 4.7 ps a span for shields on both sides, not 13 to 16 (run record
+       R12).
+     - the stage table and ``check-coupling`` of run records R12 and R13, ``trunk_tracks.py``,
+       the drop of both levels with the new crossings
+   * - R15
+     - The hops from lane 2 to lane 7 and from lane 5 to lane 0 with the middle trunks in pairs
+       between shields, 67 to 81 ps slower as extracted over 480 um.
+     - medium
+     - The middle trunks keep pairs with a free track, and their supply wires stand between two
+       free tracks, beside no trunk.
+     - Fix built.
+     - the stage table over all 56 hops, as extracted and doubled (run record R13)
+   * - R16
+     - A shielded and a free-track layout compared at global route, whose parasitics carry one
+       capacitance a layer and no coupling.
+     - high
+     - Global route screens overflow only; each candidate is judged on its detailed route,
+       extracted, with the stage table and ``check-coupling``.
+     - Followed. Nine candidates were screened at global route and six routed; each has its
+       figures in run record R13.
+     - run record R13
+   * - R17
+     - Inverting repeaters leave four of every victim's seven sources inverted at their taps,
+       388 restoring cells a bank.
+     - medium
+     - The option is dropped; the repeaters stay non-inverting.
+     - Closed, option not taken.
+     - not applicable; the equivalence proof of the final netlist

@@ -78,3 +78,37 @@ judged: both levels' GDS, netlists, parasitics at SS, TT and FF, constraints of 
 every delay resolved, the lane's abstract and Liberty at SS, TT and FF, pin tables, the capture
 table and a manifest with each file's checksum and commit. The integration notes describe the
 clocks, scan chains, supply feed and bring-up.
+
+5 Toward Release 1.1
+====================
+
+Release 1.1 (the plan's section 12: the crossbar hop with the trunks' coupling doubled) is not
+released. Main builds its trunk band and signs off both levels with it (run record R13), but the
+layout does not meet the revision's aim and loses a little elsewhere, so release 1.0 stays the
+release:
+
+=====================================  =====================  =====================
+Figure                                 Release 1.0            Main (R13)
+=====================================  =====================  =====================
+Lane whole sign-off                    SIGNOFF PASS, 28       SIGNOFF PASS, 27
+                                       (release run)          (``--record``)
+Top whole sign-off                     SIGNOFF PASS, 32       SIGNOFF PASS, 31
+                                       (release run)          (``--record``)
+Top setup / hold, worst                +4.72 / +8.06 ps       +3.17 / +8.33 ps
+Hop doubled, worst                     -229.0 ps              -196.4 ps
+Hop 0 to 7 / 7 to 0, doubled           -182.8 / -229.0 ps     -186.3 / -188.3 ps
+Hop 0 to 7 / 7 to 0, flat as           +31.2 / +4.1 ps        +18.3 / +11.6 ps
+extracted
+Top drop VDD / VSS                     1.43% / 1.28%          1.57% / 1.40%
+Own checks                             9 of 10                9 of 10
+=====================================  =====================  =====================
+
+What stays open for 1.1, with its cause (run record R13): the free tracks beside the long trunks
+cannot be kept free (blocked for either router, the routes found no track to spare or the detailed
+router did not finish), so a third of the spans' M6 lies beside other trunks; the repair's slew
+buffers split the spans into stretches driven by small buffers; the planned clock arrivals cost
+the adjacent hops more hold than the top's 8% hold-buffer share allowed on the placements found.
+
+Release 1.0 stays buildable from its commit: ``git checkout f20fc72`` in a clean clone, then
+``make signoff`` and ``make handoff`` with an empty ``build/``, as section 2 describes. Main's
+flow, abstract and feed list differ from it, so a build of main gives R13's layouts, not 1.0's.

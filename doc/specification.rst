@@ -616,8 +616,9 @@ view only, so SRAM paths carry a 10% derate, and their timing figures are estima
 ---------------------------------
 
 Each lane broadcasts its 96 decision bits and its valid bit along the lane row, so the crossbar has
-8 x 97 = 776 trunks. Each trunk has an M6 track of its own over the lane row, allotted before
-routing among the M6 tracks that keep clear of the supply straps (section 8.6). The root of a
+8 x 97 = 776 trunks. Each trunk has an M6 track of its own over the lane row in the trunk band's
+plan (``flow/xtc_top/trunk_band.tsv``, written by ``scripts/trunk_band.py``), which also places
+the band's supply wires (section 8.6). The root of a
 trunk, from the lane's ``xb_dec_out`` or ``xb_valid_out`` pin to its first channel repeaters, keeps
 to M6 and M7.
 
@@ -634,20 +635,26 @@ its victim lane, as wide as the lane, so that the 679 taps of a lane (seven sour
 bits) spread over the lane's M7 tracks.
 
 A span carries the drops of its taps from the trunk's height to the banks, so the lanes whose
-chains cross the most channels take the lowest tracks: lanes 0 and 7, then 1 and 6, 2 and 5, and 3
-and 4 at the top. The two lanes of a pair alternate track by track. Long trunks therefore lie side
-by side, with a supply strap every 1.35 um between groups of them, and not beside middle-lane
-trunks as the closure revision of the plan proposed (section 9.3 gives the coupling check).
+chains cross the most channels take the lowest tracks: lanes 0 and 7, then 1 and 6, in the long
+band, and 2 and 5, then 3 and 4, in the middle band above it. The two lanes of a pair alternate
+track by track. In the long band each trunk has a minimum-width supply wire on one side and a free
+track on the other (shield, trunk, free, trunk, shield), so that its switching neighbour is one
+track away; the middle band keeps pairs of trunks with a free track between pairs, and its supply
+wires stand between two free tracks, beside no trunk. The free tracks are not blocked: blocked for
+either router they left the routes no track to spare or the detailed router violations (run
+record R13), so the routed spans use some of them, and ``scripts/trunk_tracks.py`` measures how
+many (section 9.3 gives the coupling check).
 
-The trunk plan is summarized in the following table. Run record R10 gives the tracks, stacks and
-taps as built.
+The trunk plan is summarized in the following table. Run records R10 and R13 give the tracks,
+stacks and taps as built.
 
 =========================================  =============================================
 Item                                       Value
 =========================================  =============================================
 Trunks                                     776 (8 lanes x 97 bits)
-M6 tracks over the lane row clear of the   1,164, of which 776 are used
-supply straps
+M6 tracks over the lane row inside 0.5 um  1,436: long band 778 (388 trunks, 195 supply
+margins                                    wires), middle band 642 (388 trunks, 30 supply
+                                           wires), 16 spare
 Repeaters                                  one per trunk in every channel it passes,
                                            ``BUFx12f`` SLVT
 Columns of repeaters in a channel          4
@@ -675,7 +682,12 @@ M8     core                             2.0         6.48 um per net, which keeps
                                                     of the rule deck between wide straps
 M7     middle 6.6 um of each channel    0.544       1.08 um lattice, alternating nets
 M7     over each SRAM column            0.544       pairs on the same lattice
-M6     lane row                         0.16        2.7 um per net, the two nets 1.35 um apart
+M6     lane row, long band              0.032       on the band's tracks, every fourth track,
+                                                    nets alternating (0.51 um per net)
+M6     lane row, middle band            0.032       on the band's tracks, about 1.3 um apart,
+                                                    nets alternating
+M6     lane row, grid builder's straps  0.288       three: VSS at 87.696 and 94.800 um, VDD
+                                                    at 89.104 um
 M6     south strip                      0.288       10.8 um per net
 M5     middle 8 um of each channel      0.12        0.54 um, alternating nets
 M5     over each SRAM                   0.216       1.08 um, alternating nets
@@ -683,26 +695,31 @@ M5     over each SRAM                   0.216       1.08 um, alternating nets
 
 The straps of the channels stop at the lane row, and those of the SRAM columns leave out the band
 between the SRAMs and the lanes, because their via stacks took the strip's east-west routing
-tracks (run R09). The M6 straps over the lane row interleave with the crossbar trunks, so every
-lane supply pin meets a strap of its net every 2.7 um and each channel stack gets M6 landings as
-often.
+tracks (run R09). The M6 supply wires over the lane row lie on the trunk band's tracks, so every
+lane supply pin meets a wire of its net every 0.51 um under the long band and about every 2.6 um
+under the middle band, and the channel stacks land on the same wires. The kit generates no M5 to
+M6 via onto a 0.032 um wire, so the layout puts its single-cut ``VIA56`` at each crossing of a
+band wire with a lane pin or channel strap of its net (two cuts where the M5 shape is wide
+enough) before detailed routing. The grid builder adds three 0.288 um straps over the lane row,
+which stay (run record R13).
 
 The two levels' drops are judged apart and added. The top's drop is judged with its M9 straps fed
 along their length, which is the sign-off default. The lane's own drop is judged with the lane fed
-only where the top's M6 straps cross its M5 supply pins, at 544 crossings on VDD and 528 on VSS.
+only where the top's M6 wires and straps cross its M5 supply pins, at 1,792 crossings on VDD and
+1,808 on VSS.
 These crossings are listed in an include of the lane's sign-off configuration, generated from the
 top's floorplan and the lane's abstract, and the lane's whole sign-off runs with it. The sum is
 judged in section 9.5.
 
 At the top the lane is read as its abstract, and the drop analysis draws a hardened block's power
 at the middle of each of its supply shapes. The abstract therefore gives each M5 supply stripe as
-one shape for each top M6 strap of its net that crosses it (34 on VDD and 33 on VSS a stripe, cut
-halfway between crossings), so that the lane's current enters the top's grid at the crossings,
+one shape for each top M6 wire or strap of its net that crosses it (112 on VDD and 113 on VSS a
+stripe, cut halfway between crossings), so that the lane's current enters the top's grid at the crossings,
 spread over the lane's height as its cells draw it. With one shape a stripe, the whole lane's
 current entered at mid-height, through the two straps there (run R11). The metal is the same
-either way; the generator (``scripts/lane_abstract.py``) takes the straps' pitch and offsets from
-the lane's make file, and the feed generator fails unless each shape holds exactly one crossing of
-the top's floorplan.
+either way; the generator (``scripts/lane_abstract.py``) takes the wires from the trunk band's plan
+and the grid builder's three straps from the lane's make file, and the feed generator fails unless
+each shape holds exactly one crossing of the top's floorplan.
 
 9 Sizes and Margins
 ===================
@@ -760,11 +777,19 @@ adds roughly 10 ps a span, some 70 ps from lane 0 to lane 7, which grounded para
 same-direction switching speeds the hops between adjacent lanes and takes from their hold.
 ``check-coupling`` therefore times the hops from lane 0 to lane 7 and from lane 7 to lane 0 at SS
 with the trunks' coupling doubled, and the hold of the adjacent hops at FF with the coupling
-removed. A miss is listed as a weakness with its figure.
+removed, and it also times the worst of all 56 hops doubled; ``make hop-stages`` splits each hop
+into its stages in both states (run record R12). The trunk band of section 8.5 gives each long
+trunk a supply wire on one side and a free track on the other, which takes a trunk's coupling from
+63% to 53.7% of its capacitance as routed and the worst doubled hop from -229.0 to -196.4 ps (run
+record R13). A miss is listed as a weakness with its figure.
 
-The hop's budget is flat timing of both levels at SS with OCV. The trunk plan closes the hop
-without clock offsets, so every group of ``core_clk`` sinks is planned at the nominal arrival
-(section 5.1). The lane's scan chains keep their stitching, and no register is clocked early or
+The hop's budget is flat timing of both levels at SS with OCV. The layout builds no clock offsets,
+so every group of ``core_clk`` sinks is planned at the nominal arrival (section 5.1). Offsets built
+in the lane (the launch registers 28.8 ps early, the capture registers 26.2 ps late at SS) passed
+the lane's sign-off, but handed the adjacent hops 55 ps (SS) and 30 ps (FF) of hold to fix in the
+top, whose repair at global route took its hold cells to 9.9% of its area, against the 8% of
+section 9.6 (5.9 to 6.5% on placements of the same kind without offsets; run record R13).
+The lane's scan chains keep their stitching, and no register is clocked early or
 late in shift mode. Hold is still checked in flat timing at SS and FF in both modes
 (``check-flat-timing``).
 

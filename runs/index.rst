@@ -22,6 +22,7 @@ R09    `r09_top_drop_scan_clock.rst`_         sign-off    +1.1      0         +8
 R10    `r10_top_closure.rst`_                 sign-off    +4.7      0         +8.1      112       0      5,364.1     55e30d6
 R11    `r11_top_drop_abstract.rst`_           sign-off    +4.7      0         +8.1      112       0      5,364.1     742052c
 R12    `r12_hop_stages.rst`_                  analysis    +4.7      0         +8.1      112       0      5,364.1     742052c
+R13    `r13_trunk_band.rst`_                  sign-off    +3.2      0         +8.3      77        0      5,200.9     8997deb
 =====  =====================================  ==========  ========  ========  ========  ========  =====  ==========  ========
 
 .. _r01_lane_place.rst: r01_lane_place.rst
@@ -36,3 +37,4 @@ R12    `r12_hop_stages.rst`_                  analysis    +4.7      0         +8
 .. _r10_top_closure.rst: r10_top_closure.rst
 .. _r11_top_drop_abstract.rst: r11_top_drop_abstract.rst
 .. _r12_hop_stages.rst: r12_hop_stages.rst
+.. _r13_trunk_band.rst: r13_trunk_band.rst

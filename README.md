@@ -10,95 +10,104 @@ port sets the crossbar and freezes adaptation.
 The design has two levels: the hardened lane partition `xtc_lane`, placed eight times, and the top
 `xtc_top` with the crossbar, snapshot memories, LMS engine, register file and clock and reset roots.
 
-![The top after routing: eight lanes in a row, the crossbar trunks over them, the SRAMs and LMS engine in the south strip](doc/images/xtc_top_final.png)
+![The top after routing (run record R13): eight lanes in a row, the crossbar trunks over them, the SRAMs and LMS engine in the south strip](runs/images/r13_top_full.png)
 
 ## Status
 
-Both levels reach SIGNOFF PASS. The lane passes its whole sign-off run (R10, with the lane fed at
-the top's M6 straps) and its release run. The top passes its release run (`signoff run --release`,
-R11): 32 checks pass, setup and hold are met in every mode and corner, and the top's static IR drop
-is 1.43% on VDD and 1.28% on VSS against its 2% share. The plan's closure revision (section 11 of
-the architecture) is built: a supply grid by region, the crossbar trunks on M6 tracks of their own
-with their repeaters spread over the lane row, and select banks as wide as their lanes (run record
-R10). R11 found that R10's open drop (2.22% / 2.11%) came from the lane's abstract, which gave each
-M5 supply stripe as one shape, so that the drop analysis drew each lane's whole current at its
-mid-height; the abstract now gives a shape for each crossing of the top's M6 straps, with the same
-metal and layouts. Every figure below names the run that made it (records in
-[runs/](runs/index.rst)), and every open item stands in [signoff/pending](signoff/pending).
+Both levels reach SIGNOFF PASS on main. Main now builds the crossbar trunk band of the plan's
+section 12 (run records R12 and R13): every long trunk between a minimum-width supply wire and a
+free track, the wires replacing the 0.16 um straps over the lane row. The lane's whole sign-off
+run (`--record`, R13) ends SIGNOFF PASS with 27 checks, fed at the band's crossings; the top's
+(`--record`, R13) ends SIGNOFF PASS with 31 checks, setup and hold met in every mode and corner,
+and a static drop of 1.57% on VDD and 1.40% on VSS against its 2% share. With the trunks'
+coupling doubled the worst hop now misses by 196.4 ps, against 229.0 ps in release 1.0; the top's
+worst setup slack is +3.17 ps against 1.0's +4.72 ps. The band is therefore not released:
+**release 1.0 (commit f20fc72) remains the release**, and release 1.1 is open (issue 14). The
+lane's planned clock arrivals were built and signed off at the lane but taken out, since the top
+could not take their hold cost within its 8% hold-buffer share (R13). Every figure below names
+the run that made it (records in [runs/](runs/index.rst)), and every open item stands in
+[signoff/pending](signoff/pending).
 
 The RTL is frozen at commit cf46764, and the outline with it: the top 772.416 x 137.970 um and the
-lane 85.968 x 92.880 um (specification, section 8.1), now also goals on die area in the locked
-limits.
+lane 85.968 x 92.880 um (specification, section 8.1), also goals on die area in the locked limits.
 
 Closed:
-- Specification, interface, review table, integration notes and release notes ([doc/](doc/));
-  bit-exact reference model and its cases ([model/](model/), [tests/cases/](tests/cases/)).
+- Specification, interface, review table (entries R14 to R17 of the plan's review added),
+  integration notes and release notes ([doc/](doc/)); bit-exact reference model and its cases
+  ([model/](model/), [tests/cases/](tests/cases/)).
 - RTL of every unit at full size ([rtl/](rtl/)), `TAPS` = 3; the self-checking testbench with twelve
   runs, all passing ([tb/](tb/)), the eight-phase latency run among them.
 - Constraints of both levels in both modes ([constraints/](constraints/)).
 - Lane: synthesis, scan, layout, GDS and views, committed in [views/xtc_lane/](views/xtc_lane/);
-  SIGNOFF PASS in its whole run and its release run (R10, figures in `runs/signoff.csv`).
-- Top: the closure revision built and routed with no router violation, repair on extracted
-  parasitics with a scripted ECO for the last slew misses, merged GDS (R10); whole run with
-  `--record` and release run SIGNOFF PASS (R11).
-- Own checks on the final layouts (`make own-checks-final`, R11): nine of ten pass; `check-coupling`
-  fails and is listed below.
+  the abstract cut at the trunk band's crossings; SIGNOFF PASS in its whole run (R13, figures in
+  `runs/signoff.csv`).
+- Top: the trunk band planned track by track (`scripts/trunk_band.py`, plan in
+  `flow/xtc_top/trunk_band.tsv`), its supply wires joined to the lanes' pins and channel straps by
+  the kit's single-cut vias, routed with no router violation, repaired on extracted parasitics,
+  merged GDS; whole run with `--record` SIGNOFF PASS (R13).
+- Hop stage table of all 56 hops as extracted and doubled (`make hop-stages`) and the one-trunk
+  study's neighbour patterns (R12); nine candidate layouts and the planned arrivals judged on
+  their detailed routes (R13).
+- Own checks on the final layouts (`make own-checks-final`, R13): nine of ten pass;
+  `check-coupling` fails and is listed below.
 - Faults for every own check, each seen to turn a pass into a fail (`[[fault]]` in the top's
-  configuration), and a better test for the top's scan-mode mutant survivor ([tb/mutants.rst](tb/mutants.rst)).
+  configuration).
+- Top mutant survivors 7, 8 and 94: proof runs recorded for each ([tb/mutants.rst](tb/mutants.rst),
+  section 4); none is a complete ports-only proof, so all three stay survivors (below).
 - Hand-off folder for the octal integrator (`make handoff`).
-- Release 1.0 is commit f20fc72 ([doc/release.rst](doc/release.rst)): both levels' release runs end
-  SIGNOFF PASS, and `make signoff` from a clean checkout of it rebuilt both layouts (the same DEFs
-  byte for byte, and GDS equal but for the merged top's dates) and ended SIGNOFF PASS at both
-  levels with the figures below (80 minutes); `make handoff` then wrote the 29 files for the
-  integrator.
-- Further drc draws (`--seed 2` and `3`) pass at both levels; with the default draw they cover 424
-  of the top's 1,092 windows and 68 of the lane's 90 (R11).
-- CI (`.ci/run`) on a clean clone of commit 7783c9c with an empty HOME: 6 passed, 0 failed, 14 minutes; the later commits change documents only.
+- Release 1.0 is commit f20fc72 ([doc/release.rst](doc/release.rst)); it stays buildable from that
+  commit as the release notes say.
+- CI (`.ci/run`) on a clean clone of commit 7783c9c with an empty HOME: 6 passed, 0 failed, 14
+  minutes; a run on the landing commit is recorded in the release notes once it has run.
 
-Open (each in `signoff/pending`):
-- Crossbar hop with the trunks' coupling doubled: -182.8 ps (lane 0 to 7) and -229.0 ps (lane 7 to
-  0) at SS in flat timing (`check-coupling`), a listed weakness; as extracted the hops meet by
-  +31.2 and +4.1 ps, short of the +15 ps aimed at for the second.
+Open (each in `signoff/pending`, or the testbench's mutant results):
+- Release 1.1 (issue 14): the crossbar hop with the trunks' coupling doubled misses by 196.4 ps
+  at worst (186.3 ps from lane 0 to 7, 188.3 ps from 7 to 0; `check-coupling`, a listed weakness);
+  as extracted the hops meet by +18.3 and +11.6 ps in flat timing, short of the +15 ps aimed at for
+  the second; the top's worst setup slack (+3.17 ps) is under release 1.0's (+4.72 ps). Causes in
+  run record R13: neither router can be kept off the band's free tracks without losing its routes,
+  and the repair's slew buffers split the spans.
+- The lane's planned clock arrivals are not built (R13, section 3).
 - `make signoff` ends with an error from its last step while `check-coupling` fails; both levels'
   sign-off steps in it pass.
-- Top mutant survivors 7, 8 and 94 have no check that catches them, since no port shows them; 104 is
-  proven equivalent. A probe bound to the SRAM model caught mutant 7, but the lane's sign-off counts
-  it as the bench reaching inside the design, so it was taken out ([tb/mutants.rst](tb/mutants.rst)).
+- Top mutant survivors 7, 8 and 94: no port-level case catches them, and none has a complete
+  ports-only equivalence proof (7's whole-top proof did not finish; 8 and 94 are proven on their
+  units only). Mutant 104 is proven on its unit.
 
 ## Targets
 
-The targets of the specification are listed below against the measured results.
+The targets of the specification are listed below against the measured results of main (run
+record R13) and, where they differ, of release 1.0.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R10 |
-| Lane setup / hold, every mode and corner | >= 0 | +4.05 ps / +4.03 ps (SS, func) | R10 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks (release run) | R11 |
-| Top setup / hold, every mode and corner | >= 0 | setup +4.7 ps, hold +8.1 ps (worst of all) | R11 |
-| Crossbar hop, lane 0 to 7 and 7 to 0 | >= 0, aim +15 ps flat | flat +31.2 / +4.1 ps at SS | R10 |
-| Crossbar hop, trunks' coupling doubled / removed | weakness if missed | doubled: -182.8 / -229.0 ps at SS, a listed weakness; removed: adjacent hops' hold +65.8 ps or more at FF | R10 |
-| Flat timing, both levels as one design | >= 0 | functional: setup +4.1 ps, hold +18.5 ps (SS), +6.0 ps (FF); shift: hold +18.5 ps (SS), +6.0 ps (FF) | R10 |
-| Throughput | >= 425.0 GS/s | 425.1 GS/s | bench `workload` |
-| Latency, launch to detector output | <= 11 cycles | 9.28 cycles, worst lane and phase (RTL and final netlists, eight phases and 10 ps either side of an edge) | `make sim-phases` |
-| `lane_clk` insertion, top pin to capture flops | <= 300 ps | 256.0 ps worst lane (SS, flat) | R10 |
-| Capture skew / data-to-clock band | <= 80 ps / 120 ps | 4.6 ps / 77.5 ps at SS, 5.2 / 34.7 ps at FF, worst lane (flat) | R10 |
-| `core_clk` insertion / skew across the hierarchy | <= 600 ps / 100 ps | 537.5 ps / 31.6 ps at SS, 365.9 / 24.0 ps at FF (flat) | R10 |
-| `core_clk` groups against their planned arrivals | within +-50 ps (specification 5.1) | every group within its window: 505.8 to 537.5 ps at SS, 341.9 to 365.9 ps at FF | R10 |
-| SLVT share of cells | <= 32% | lane 0.4%, top 13.5% | R10 |
-| Hold buffers, share of cell area | < 8% | lane 4.50%, top 4.35% | R10 |
-| Lane utilization | 58% at placement | 58.73% at placement, 62.86% on the final lane | R10 |
-| Top channels | <= 12 um | 10.368 um between lanes, 6.048 um at the ends | R10 |
-| Static IR drop, top | 2.0% | 1.43% VDD, 1.28% VSS | R11 |
-| Static IR drop, lane | 1.0% | 0.40% VDD, 0.38% VSS, fed at the top's M6 straps | R10 |
-| Static IR drop, both levels added | 3% | 1.83% VDD, 1.67% VSS (`check-ir`) | R11 |
-| Lane cells | about 27,000 (ceiling 54,000) | 28,091 placed | R10 |
-| Top cells | about 18,000 own (ceiling 54,000 synthesized) | 15,758 synthesized; 40,514 placed, 5,139 of them crossbar trunk repeaters and 213 root buffers | R10 |
-| Mutants, all / control | 85% / 70% | lane 100% / 100%; top 93.3% / 90.0% | R10, R11 |
-| Coverage, lines and branches | 90% | lane 100% / 100%; top 100% / 100% | R10, R11 |
+| Target | Limit | Measured (main, R13) | Release 1.0 | Run |
+|---|---|---|---|---|
+| Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | same | R13 |
+| Lane setup / hold, every mode and corner | >= 0 | +4.05 ps / +4.03 ps (SS, func) | same | R13 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (`--record`) | SIGNOFF PASS, 32 checks (release run) | R13 |
+| Top setup / hold, every mode and corner | >= 0 | +3.17 ps (hop 1 to 7) / +8.33 ps | +4.72 / +8.06 ps | R13 |
+| Crossbar hop, lane 0 to 7 and 7 to 0 | >= 0, aim +15 ps flat | flat +18.3 / +11.6 ps at SS | +31.2 / +4.1 ps | R13 |
+| Crossbar hop, trunks' coupling doubled / removed | weakness if missed | doubled: -186.3 / -188.3 ps, worst -196.4 ps; removed: adjacent hops' hold +63.2 ps or more at FF | -182.8 / -229.0 ps; +65.8 ps | R13 |
+| Flat timing, both levels as one design | >= 0 | functional: setup +3.3 ps, hold +18.5 ps (SS), +6.0 ps (FF); shift: hold +18.5 ps (SS), +6.0 ps (FF) | setup +4.1 ps | R13 |
+| Throughput | >= 425.0 GS/s | 425.1 GS/s | same | bench `workload` |
+| Latency, launch to detector output | <= 11 cycles | 9.28 cycles, worst lane and phase (RTL and final netlists, eight phases and 10 ps either side of an edge) | same | `make sim-phases` |
+| `lane_clk` insertion, top pin to capture flops | <= 300 ps | 255.6 ps worst lane (SS, flat) | 256.0 ps | R13 |
+| Capture skew / data-to-clock band | <= 80 ps / 120 ps | 4.6 ps / 72.7 ps at SS, 5.2 / 32.3 ps at FF, worst lane (flat) | 77.5 / 34.7 ps band | R13 |
+| `core_clk` insertion / skew across the hierarchy | <= 600 ps / 100 ps | 541.7 ps / 33.9 ps at SS, 368.3 / 25.5 ps at FF (flat) | 537.5 / 31.6 ps at SS | R13 |
+| `core_clk` groups against their planned arrivals | within +-50 ps (specification 5.1) | every group within its window (`check-clocks`) | same | R13 |
+| SLVT share of cells | <= 32% | lane 0.4%, top 17.9% | top 13.5% | R13 |
+| Hold buffers, share of cell area | < 8% | lane 4.50%, top 3.26% | top 4.35% | R13 |
+| Lane utilization | 58% at placement | 58.73% at placement, 62.86% on the final lane | same | R13 |
+| Top channels | <= 12 um | 10.368 um between lanes, 6.048 um at the ends | same | R10 |
+| Static IR drop, top | 2.0% | 1.57% VDD, 1.40% VSS | 1.43% / 1.28% | R13 |
+| Static IR drop, lane | 1.0% | 0.38% VDD, 0.39% VSS, fed at the band's crossings | 0.40% / 0.38% | R13 |
+| Static IR drop, both levels added | 3% | 1.94% VDD, 1.79% VSS (`check-ir`) | 1.83% / 1.67% | R13 |
+| Lane cells | about 27,000 (ceiling 54,000) | 28,091 placed | same | R10 |
+| Top cells | about 18,000 own (ceiling 54,000 synthesized) | 15,758 synthesized; 39,939 placed | 40,514 placed | R13 |
+| Mutants, all / control | 85% / 70% | lane 100% / 100%; top 93.3% / 90.0% | same | R13 |
+| Coverage, lines and branches | 90% | lane 100% / 100%; top 100% / 100% | same | R13 |
 
-Figures come from commits 55100b6 (the lane's runs, the top's routing, flat timing and clocks, R10) and
-1642de5 / 742052c (the top's abstract, sign-off runs and own checks, R11), and were reproduced by
-`make signoff` from a clean checkout of the release commit f20fc72; the layouts are the same.
+The figures of main come from the whole sign-off runs and own checks of run record R13 on commits
+8997deb (lane) and 47ce2e0 (top and own checks); those of release 1.0 from commit f20fc72.
 
 ## Building
 
