@@ -57,8 +57,8 @@ Closed:
 - Hand-off folder for the octal integrator (`make handoff`).
 - Release 1.0 is commit f20fc72 ([doc/release.rst](doc/release.rst)); it stays buildable from that
   commit as the release notes say.
-- CI (`.ci/run`) on a clean clone of commit 7783c9c with an empty HOME: 6 passed, 0 failed, 14
-  minutes; a run on the landing commit is recorded in the release notes once it has run.
+- CI (`.ci/run`) on a clean clone of commit f167d21 with an empty HOME: 6 passed, 0 failed, 17
+  minutes.
 
 Open (each in `signoff/pending`, or the testbench's mutant results):
 - Release 1.1 (issue 14): the crossbar hop with the trunks' coupling doubled misses by 196.4 ps
