@@ -202,6 +202,32 @@ Lane drop VDD / VSS                        0.40% / 0.38%        0.38% / 0.39%
 Top power                                  314.56 mW            313.95 mW
 =========================================  ===================  ===================
 
+``make hop-stages`` on the same runs (sign-off's parasitics) against R12's table of release 1.0,
+slack as extracted / doubled, the hops worst doubled in either:
+
+======  ==================  ==================
+Hop     Release 1.0 (R12)   H (this run)
+======  ==================  ==================
+5 to 0  +13.2 / -161.1      +27.3 / -196.4
+7 to 0  +4.1 / -229.0       +11.6 / -188.3
+0 to 7  +31.2 / -182.8      +18.3 / -186.3
+2 to 7  +66.1 / -101.1      +35.9 / -176.9
+5 to 1  +38.4 / -132.6      +37.1 / -163.4
+1 to 7  +16.2 / -202.8      +3.3 / -152.2
+7 to 1  +20.4 / -180.4      +36.4 / -151.3
+2 to 6  +100.4 / -67.6      +38.8 / -149.9
+6 to 0  +32.5 / -178.4      +15.4 / -147.6
+0 to 6  +49.7 / -163.4      +29.9 / -147.0
+1 to 6  +33.7 / -172.6      +20.4 / -138.5
+======  ==================  ==================
+
+The long lanes' hops gain 30 to 50 ps doubled (7 to 0, 1 to 7, 7 to 1), and the middle lanes'
+lose as much (5 to 0, 2 to 7, 5 to 1, 2 to 6), since the middle band's free tracks carry other
+spans and repair nets. Over all 56 hops 28 miss doubled (27 in release 1.0), their misses add to
+2,890 ps (2,945), and two hops are under +15 ps as extracted (1 to 7 at +3.3 ps and 6 to 0 at
++15.4 ps would make three at the next tenth). The spans take 59% of the doubled time over all
+hops and 84% on the worst four, the roots 21% and the drops 16%.
+
 Two further tries on H's routed database did not help and are not in the flow: the repair rounds
 aiming at 25 ps in place of 15 (the flow's final worst fell from +18.4 to +9.3 ps), and a stage
 that gave every ``BUFx2`` to ``BUFx4f`` on the 17 hop paths under 25 ps a ``BUFx6f`` (48 cells)
