@@ -224,8 +224,8 @@ Hop     Release 1.0 (R12)   H (this run)
 The long lanes' hops gain 30 to 50 ps doubled (7 to 0, 1 to 7, 7 to 1), and the middle lanes'
 lose as much (5 to 0, 2 to 7, 5 to 1, 2 to 6), since the middle band's free tracks carry other
 spans and repair nets. Over all 56 hops 28 miss doubled (27 in release 1.0), their misses add to
-2,890 ps (2,945), and two hops are under +15 ps as extracted (1 to 7 at +3.3 ps and 6 to 0 at
-+15.4 ps would make three at the next tenth). The spans take 59% of the doubled time over all
+2,890 ps (2,945), and two hops are under +15 ps as extracted (1 to 7 at +3.3 ps and 7 to 0 at
++11.6 ps; in release 1.0, 7 to 0 at +4.1 ps and 5 to 0 at +13.2 ps). The spans take 59% of the doubled time over all
 hops and 84% on the worst four, the roots 21% and the drops 16%.
 
 Two further tries on H's routed database did not help and are not in the flow: the repair rounds
