@@ -103,6 +103,11 @@ Top drop VDD / VSS                     1.43% / 1.28%          1.57% / 1.40%
 Own checks                             9 of 10                9 of 10
 =====================================  =====================  =====================
 
+``make signoff`` from a clean checkout of main's commit 47ce2e0, with an empty build folder and an
+empty HOME, took 74 minutes: both levels rebuilt to the final DEFs of run record R13 byte for byte,
+and both whole runs ended SIGNOFF PASS (lane 28 checks, top 32, each with its record check) with the
+figures above; the own checks passed nine of ten, ``check-coupling`` failing as listed.
+
 What stays open for 1.1, with its cause (run record R13): the free tracks beside the long trunks
 cannot be kept free (blocked for either router, the routes found no track to spare or the detailed
 router did not finish), so a third of the spans' M6 lies beside other trunks; the repair's slew

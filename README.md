@@ -57,8 +57,13 @@ Closed:
 - Hand-off folder for the octal integrator (`make handoff`).
 - Release 1.0 is commit f20fc72 ([doc/release.rst](doc/release.rst)); it stays buildable from that
   commit as the release notes say.
+- `make signoff` from a clean checkout of commit 47ce2e0 (empty build folder and HOME, 74 minutes)
+  rebuilt both layouts to main's final DEFs byte for byte and ended SIGNOFF PASS at both levels
+  (lane 28 checks, top 32, each with its record check) with the figures below; the own checks
+  passed nine of ten, `check-coupling` failing as listed, so the command ends with an error from
+  its last step.
 - CI (`.ci/run`) on a clean clone of commit f167d21 with an empty HOME: 6 passed, 0 failed, 17
-  minutes.
+  minutes; the later commits change documents only.
 
 Open (each in `signoff/pending`, or the testbench's mutant results):
 - Release 1.1 (issue 14): the crossbar hop with the trunks' coupling doubled misses by 196.4 ps
