@@ -262,3 +262,12 @@ levels pass their whole sign-off. It is not released as 1.1: the worst doubled h
 open: a third of the spans' M6 lies on free tracks beside other trunks, because neither router
 can be kept off them without losing its routes; 418 long-lane spans run mostly off the band; and
 the repair's slew buffers split the spans into stretches driven by ``BUFx2``.
+
+The flow's own extraction reads no via resistance: the kit's technology LEF gives its cut layers
+none, while sign-off's parasitics script sets 17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2
+on V6 and V7 and 6.3 on V8 and V9 before it extracts. That is the likeliest cause of the 12 to 15
+ps by which sign-off reads the hops slower than the flow, and it keeps the flow's repair from
+aiming at sign-off's worst path. A trial that set the same resistances on the cut layers in the
+repair stage's session, on H's routed database, left the flow's extraction unchanged (its
+``eco_start`` figures equal to the tenth), so it was stopped; sign-off also defines a process
+corner for its extraction, which the flow does not, and that was not tried here.
