@@ -269,5 +269,9 @@ on V6 and V7 and 6.3 on V8 and V9 before it extracts. That is the likeliest caus
 ps by which sign-off reads the hops slower than the flow, and it keeps the flow's repair from
 aiming at sign-off's worst path. A trial that set the same resistances on the cut layers in the
 repair stage's session, on H's routed database, left the flow's extraction unchanged (its
-``eco_start`` figures equal to the tenth), so it was stopped; sign-off also defines a process
-corner for its extraction, which the flow does not, and that was not tried here.
+``eco_start`` figures equal to the tenth), and so did the same with a process corner defined, as
+sign-off's script does: the layout tool's extraction leaves the cut layers' resistance out. The
+same script run in OpenROAD on H's DEF gave the span net ``xbar_trunk_1_dec_out_11__2_out``
+2,196.9 ohm, sign-off's figure to the tenth, against the flow's 2,165.5 ohm. Extracting in
+OpenROAD for the repair stages, or giving the kit's vias their resistance another way, is the
+next step this record points to; it was found too late in this run to rebuild and sign off.
