@@ -71,7 +71,8 @@ Open (each in `signoff/pending`, or the testbench's mutant results):
   as extracted the hops meet by +18.3 and +11.6 ps in flat timing, short of the +15 ps aimed at for
   the second; the top's worst setup slack (+3.17 ps) is under release 1.0's (+4.72 ps). Causes in
   run record R13: neither router can be kept off the band's free tracks without losing its routes,
-  and the repair's slew buffers split the spans.
+  the repair's slew buffers split the spans, and the layout tool's extraction leaves out the via
+  resistance that sign-off reads, so the flow's repair cannot aim at sign-off's worst hop.
 - The lane's planned clock arrivals are not built (R13, section 3).
 - `make signoff` ends with an error from its last step while `check-coupling` fails; both levels'
   sign-off steps in it pass.
