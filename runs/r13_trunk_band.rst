@@ -275,3 +275,19 @@ same script run in OpenROAD on H's DEF gave the span net ``xbar_trunk_1_dec_out_
 2,196.9 ohm, sign-off's figure to the tenth, against the flow's 2,165.5 ohm. Extracting in
 OpenROAD for the repair stages, or giving the kit's vias their resistance another way, is the
 next step this record points to; it was found too late in this run to rebuild and sign off.
+
+One trial of it ran on H's routed database (candidate J, not in the flow): the repair stage's two
+extractions were replaced by an OpenROAD run of sign-off's commands on the stage's DEF, whose SPEF
+the repair then read; the rest of the flow was H's. The routed repair started from -100.6 ps on
+these parasitics (-118.0 ps on the layout tool's), and sign-off's slack and electrical groups
+(``--only``, in a folder of their own) then read::
+
+  PASS  slack        39 of 39 items passed
+  PASS  electrical   13 of 13 items passed
+  figures: period_ns=0.9033 setup_slack_ns=0.011048 hold_slack_ns=0.009903
+
+``make hop-stages`` on those parasitics: 0 to 7 +14.2 / -194.9 ps, 7 to 0 +10.7 / -207.4 ps, 1 to 7
++14.9 / -167.0 ps, worst doubled -207.6 ps (6 to 0). Setup and hold come out above release 1.0's
+(+11.0 / +9.9 ps against +4.72 / +8.06 ps), and the worst doubled hop still improves on 1.0's
+-229.0 ps, but the hop from lane 0 to 7 doubled reads 12 ps worse than 1.0's, and neither the whole
+run nor a clean rebuild was made, so main keeps H.
