@@ -72,7 +72,9 @@ Open (each in `signoff/pending`, or the testbench's mutant results):
   the second; the top's worst setup slack (+3.17 ps) is under release 1.0's (+4.72 ps). Causes in
   run record R13: neither router can be kept off the band's free tracks without losing its routes,
   the repair's slew buffers split the spans, and the layout tool's extraction leaves out the via
-  resistance that sign-off reads, so the flow's repair cannot aim at sign-off's worst hop.
+  resistance that sign-off reads, so the flow's repair cannot aim at sign-off's worst hop. A trial
+  that extracted the repair stage's parasitics with sign-off's commands in OpenROAD (candidate J,
+  not in the flow, no whole run) read setup +11.0 ps and hold +9.9 ps, worst doubled -207.6 ps.
 - The lane's planned clock arrivals are not built (R13, section 3).
 - `make signoff` ends with an error from its last step while `check-coupling` fails; both levels'
   sign-off steps in it pass.
