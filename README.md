@@ -22,7 +22,7 @@ run (`--record`, R13) ends SIGNOFF PASS with 27 checks, fed at the band's crossi
 and a static drop of 1.57% on VDD and 1.40% on VSS against its 2% share. With the trunks'
 coupling doubled the worst hop now misses by 196.4 ps, against 229.0 ps in release 1.0; the top's
 worst setup slack is +3.17 ps against 1.0's +4.72 ps. The band is therefore not released:
-**release 1.0 (commit f20fc72) remains the release**, and release 1.1 is open (issue 14). The
+**release 1.0 (commit f20fc72) remains the release**, and release 1.1 is open. The
 lane's planned clock arrivals were built and signed off at the lane but taken out, since the top
 could not take their hold cost within its 8% hold-buffer share (R13). Every figure below names
 the run that made it (records in [runs/](runs/index.rst)), and every open item stands in
@@ -66,7 +66,7 @@ Closed:
   minutes; the later commits change documents only.
 
 Open (each in `signoff/pending`, or the testbench's mutant results):
-- Release 1.1 (issue 14): the crossbar hop with the trunks' coupling doubled misses by 196.4 ps
+- Release 1.1: the crossbar hop with the trunks' coupling doubled misses by 196.4 ps
   at worst (186.3 ps from lane 0 to 7, 188.3 ps from 7 to 0; `check-coupling`, a listed weakness);
   as extracted the hops meet by +18.3 and +11.6 ps in flat timing, short of the +15 ps aimed at for
   the second; the top's worst setup slack (+3.17 ps) is under release 1.0's (+4.72 ps). Causes in
