@@ -6,6 +6,7 @@ set top_corners  {SS FF}
 source flow/xtc_top/design.tcl
 source flow/xtc_top/timing.tcl
 source flow/xtc_top/summary.tcl
+source flow/common/extraction.tcl
 
 set reports [file join $build_dir reports]
 file mkdir $reports
@@ -18,10 +19,9 @@ flow_hook constraints
 flow_hook block_wires
 
 define_top_modes $top_corners
-extract_parasitics -ext_model_file $kit_rcx_rules
-set spef [file join $build_dir eco_start.spef]
-write_spef $spef
-read_spef $spef
+set rcx_lefs [concat [list $kit_tech_lef] $kit_cell_lefs \
+                  [list [file join $kit_lef_dir $sram_cell.lef] $::env(LANE_LEF)]]
+extract_stage [file join $build_dir eco_start.spef] $rcx_lefs
 read_top_constraints
 allow_hold_cells
 report_top_stage eco_start
@@ -62,8 +62,9 @@ foreach cell [get_lib_cells *_ASAP7_75t_SL] {
 # touched, while the rest keep their wires. The fill makes way for the
 # repair's cells and comes back afterwards. One round took the worst SS
 # slack from -66 to -18 ps, most of it from SLVT in the select banks, so a
-# second round repairs on the new wires. Sign-off's extraction read the hop
-# 12 ps slower than the flow's, so setup is repaired to a margin of 15 ps.
+# second round repairs on the new wires. Both rounds extract with the vias'
+# resistance, as sign-off does, and setup is still repaired to a margin of
+# 15 ps, since the routed repair that follows extracts without it.
 set setup_margin 15
 set hold_margin  3
 set eco_rounds   2
@@ -76,12 +77,9 @@ foreach flavour $kit_flavours {
 }
 
 proc repair_round {round} {
-    global setup_margin hold_margin fill_cells reports build_dir kit_rcx_rules
+    global setup_margin hold_margin fill_cells reports build_dir rcx_lefs
     if {$round > 1} {
-        extract_parasitics -ext_model_file $kit_rcx_rules
-        set spef [file join $build_dir eco_round$round.spef]
-        write_spef $spef
-        read_spef $spef
+        extract_stage [file join $build_dir eco_round$round.spef] $rcx_lefs
         report_top_stage eco_round$round
     }
 

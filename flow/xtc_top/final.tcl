@@ -7,6 +7,7 @@ source flow/xtc_top/design.tcl
 source flow/xtc_top/timing.tcl
 source flow/xtc_top/clocks.tcl
 source flow/xtc_top/summary.tcl
+source flow/common/extraction.tcl
 
 set reports [file join $build_dir reports]
 file mkdir $reports
@@ -26,11 +27,11 @@ save_stage $build_dir final
 # Extracted timing
 # ============================================================================
 # The kit has one set of RC rules, so the same parasitics serve both corners.
+# They are extracted with the vias' resistance, as in the repair stage.
 define_top_modes $top_corners
-extract_parasitics -ext_model_file $kit_rcx_rules
-set spef [file join $build_dir final.spef]
-write_spef $spef
-read_spef $spef
+set rcx_lefs [concat [list $kit_tech_lef] $kit_cell_lefs \
+                  [list [file join $kit_lef_dir $sram_cell.lef] $::env(LANE_LEF)]]
+extract_stage [file join $build_dir final.spef] $rcx_lefs
 read_top_constraints
 
 report_top_clocks final $top_corners [file join $reports final_clocks.txt]

@@ -11,10 +11,7 @@ set split_limit 304.0
 set split_cell  BUFx12f_ASAP7_75t_SL
 set split_block [ord::get_db_block]
 
-extract_parasitics -ext_model_file $kit_rcx_rules
-set split_spef [file join $build_dir eco_split.spef]
-write_spef $split_spef
-read_spef $split_spef
+extract_stage [file join $build_dir eco_split.spef] $rcx_lefs
 
 set split_nets {}
 remove_fillers

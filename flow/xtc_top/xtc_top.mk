@@ -147,8 +147,12 @@ top-route: $(TOP_BUILD)/route.odb
 # ----------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
+# The repair and final stages extract in OpenROAD, with the vias' resistance
+# (flow/common/extraction.tcl).
+TOP_EXTRACTION := flow/common/extraction.tcl flow/common/rcx.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl
+
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb $(TOP_LATER) flow/xtc_top/eco.tcl flow/xtc_top/root_buffers.tcl \
-                        flow/xtc_top/root_split.tcl flow/xtc_top/scan_hold.tcl FORCE
+                        flow/xtc_top/root_split.tcl flow/xtc_top/scan_hold.tcl $(TOP_EXTRACTION) FORCE
 	@$(STAMP)
 
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def &: $(TOP_BUILD)/eco.stamp
@@ -169,7 +173,7 @@ LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # router's own.
 TOP_FINAL_FROM ?= eco
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb $(TOP_LATER) flow/xtc_top/final.tcl FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb $(TOP_LATER) flow/xtc_top/final.tcl $(TOP_EXTRACTION) FORCE
 	@$(STAMP)
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: export FINAL_FROM = $(TOP_FINAL_FROM)
