@@ -53,17 +53,18 @@ Clock           Period        Integration requirement
 The detector outputs are timed against the mean ``core_clk`` arrival at the ``det_q`` registers,
 with 360 ps of output delay. The detector's capture clock must therefore be built with the same
 insertion from the ``core_clk`` pin as the block's own tree. The table below gives that insertion
-and the arrivals at the lanes' pins from the top's sign-off run of the released layout.
+and the arrivals at the lanes' pins from the top's sign-off run of the released layout (run
+record R14, release 1.1; release 1.0 read 485.0, 384.1 and 328.6 ps).
 
 ==========================================  ==========  ==========  ==========
 Figure                                      SS          TT          FF
 ==========================================  ==========  ==========  ==========
-``core_clk`` insertion to the ``det_q``     485.0 ps    384.1 ps    328.6 ps
+``core_clk`` insertion to the ``det_q``     488.3 ps    387.1 ps    331.4 ps
 registers, mean (sign-off)
-``core_clk`` arrival at every register,     505.8 to    \-          341.9 to
-flat timing                                 537.5 ps                365.9 ps
-``laneN_clk`` pin to capture registers,     254.8 to    \-          153.7 to
-flat timing                                 256.0 ps                154.2 ps
+``core_clk`` arrival at every register,     509.1 to    \-          343.9 to
+flat timing                                 533.9 ps                359.8 ps
+``laneN_clk`` pin to capture registers,     255.0 to    \-          153.8 to
+flat timing                                 255.6 ps                154.1 ps
 ==========================================  ==========  ==========  ==========
 
 The lane bundles are captured on the next rising edge of their own forwarded clock, with data
@@ -110,31 +111,31 @@ per rail is shared as 1.0% inside the lane and 2.0% at the top. The SRAMs are co
 an estimate, since the kit's macro view carries no power data.
 
 The top's drop is judged with each of its M9 straps fed along its whole length, so the chip's grid
-must join every strap. The lane's drop is judged with the lane fed at the 544 (VDD) and 528 (VSS)
-points where the top's M6 straps cross its M5 supply pins. The drops of the released layouts are
+must join every strap. The lane's drop is judged with the lane fed at the 1,792 (VDD) and 1,808
+(VSS) points where the top's M6 supply wires cross its M5 supply pins. The drops of the released layouts are
 given below.
 
 ======================================  ===========  ===========  ==========
 Level                                   VDD          VSS          Share
 ======================================  ===========  ===========  ==========
-Top, fed along its M9 straps            1.43%        1.28%        2.0%
-Lane, fed at the top's M6 crossings     0.40%        0.38%        1.0%
-Both added                              1.83%        1.67%        3%
+Top, fed along its M9 straps            1.59%        1.44%        2.0%
+Lane, fed at the top's M6 crossings     0.38%        0.39%        1.0%
+Both added                              1.96%        1.83%        3%
 ======================================  ===========  ===========  ==========
 
-The top's figures come from its sign-off run R11, with the lane read as its abstract, whose supply
-pins are cut into one shape at each crossing of the top's M6 straps, so that the lane's current
+The top's figures come from its sign-off run R14, with the lane read as its abstract, whose supply
+pins are cut into one shape at each crossing of the top's M6 supply wires, so that the lane's current
 enters the top's grid where the lane draws it. The top's worst points are the crossbar root
-buffers under lane 4's pins in the south strip; the SRAMs read about 0.9%. The lane's figures come
-from its sign-off run R10. An integrator who reads the lane's abstract into another drop analysis
+buffers under lane 4's pins in the south strip. The lane's figures come from its sign-off run
+R13. An integrator who reads the lane's abstract into another drop analysis
 should keep those shapes, since a solver that draws a block's current at the middle of each
 supply shape put the whole lane at mid-height with one shape a stripe (2.22% at the top, R10).
 
 7 Status
 ========
 
-Both levels are signed off: the lane in its whole and release runs (R10), the top in its release
-run (R11), with the drops of section 6. With the crossbar trunks' coupling doubled, the hops between lanes 0 and 7 miss
-setup by up to 229 ps at SS, while as extracted they meet by 4.1 ps or more. The README's targets
+Both levels are signed off in their whole runs: the lane in R13, the top in R14, with the drops of
+section 6. With the crossbar trunks' coupling doubled, the hops from the end lanes miss setup by
+up to 207.7 ps at SS (lane 6 to lane 0), while as extracted every hop meets by 7.8 ps or more. The README's targets
 table lists every measured figure with the run that gave it, and ``signoff/pending`` lists every
 open item with its cause.

@@ -79,41 +79,99 @@ every delay resolved, the lane's abstract and Liberty at SS, TT and FF, pin tabl
 table and a manifest with each file's checksum and commit. The integration notes describe the
 clocks, scan chains, supply feed and bring-up.
 
-5 Toward Release 1.1
-====================
+5 Release 1.1
+=============
 
-Release 1.1 (the plan's section 12: the crossbar hop with the trunks' coupling doubled) is not
-released. Main builds its trunk band and signs off both levels with it (run record R13), but the
-layout does not meet the revision's aim and loses a little elsewhere, so release 1.0 stays the
-release:
+Release 1.1 is the revision of the plan's section 12 for the crossbar hop with the trunks'
+coupling doubled. Its RTL and outline are release 1.0's, and so is the one-cycle hop.
 
-=====================================  =====================  =====================
-Figure                                 Release 1.0            Main (R13)
-=====================================  =====================  =====================
-Lane whole sign-off                    SIGNOFF PASS, 28       SIGNOFF PASS, 27
-                                       (release run)          (``--record``)
-Top whole sign-off                     SIGNOFF PASS, 32       SIGNOFF PASS, 31
-                                       (release run)          (``--record``)
-Top setup / hold, worst                +4.72 / +8.06 ps       +3.17 / +8.33 ps
-Hop doubled, worst                     -229.0 ps              -196.4 ps
-Hop 0 to 7 / 7 to 0, doubled           -182.8 / -229.0 ps     -186.3 / -188.3 ps
-Hop 0 to 7 / 7 to 0, flat as           +31.2 / +4.1 ps        +18.3 / +11.6 ps
-extracted
-Top drop VDD / VSS                     1.43% / 1.28%          1.57% / 1.40%
-Own checks                             9 of 10                9 of 10
-=====================================  =====================  =====================
+5.1 What Changed
+----------------
 
-``make signoff`` from a clean checkout of main's commit 47ce2e0, with an empty build folder and an
-empty HOME, took 74 minutes: both levels rebuilt to the final DEFs of run record R13 byte for byte,
-and both whole runs ended SIGNOFF PASS (lane 28 checks, top 32, each with its record check) with the
-figures above; the own checks passed nine of ten, ``check-coupling`` failing as listed.
+- The trunk band (run record R13): every long trunk (lanes 0, 1, 6 and 7) between a minimum-width
+  supply wire and a free track, the middle lanes' trunks in pairs with 30 supply wires between
+  free tracks, planned track by track (``scripts/trunk_band.py``, ``flow/xtc_top/trunk_band.tsv``).
+  The 225 supply wires replace the 0.16 um straps over the lane row and are joined to the lanes'
+  M5 pins and the channel straps by 41,128 of the kit's single-cut vias.
+- The lane's abstract and feed list are cut at the band's crossings (1,792 VDD and 1,808 VSS feed
+  points); its layout and timing views are release 1.0's.
+- The crossbar banks copy an inverter or buffer that synthesis shares among banks.
+- The top's repair and final stages extract with the vias' resistance in OpenROAD, as sign-off
+  does (run record R14); the flow's final report now reads sign-off's setup slack within 0.4 ps.
+- The lane's planned clock arrivals (plan section 11) were built and signed off at the lane, then
+  taken out, since the top could not take their hold cost within its 8% hold-buffer share (R13).
 
-What stays open for 1.1, with its cause (run record R13): the free tracks beside the long trunks
-cannot be kept free (blocked for either router, the routes found no track to spare or the detailed
-router did not finish), so a third of the spans' M6 lies beside other trunks; the repair's slew
-buffers split the spans into stretches driven by small buffers; the planned clock arrivals cost
-the adjacent hops more hold than the top's 8% hold-buffer share allowed on the placements found.
+5.2 Signed Off
+--------------
+
+=========================================  =====================  =====================
+Figure                                     Release 1.0            Release 1.1
+=========================================  =====================  =====================
+Lane whole sign-off                        SIGNOFF PASS, 28       SIGNOFF PASS, 27
+                                           (release run, R10)     (``--record``, R13)
+Top whole sign-off                         SIGNOFF PASS, 32       SIGNOFF PASS, 31
+                                           (release run, R11)     (``--record``, R14)
+Top setup / hold, worst                    +4.72 / +8.06 ps       +10.87 / +9.90 ps
+Hop doubled, worst                         -229.0 ps (7 to 0)     -207.7 ps (6 to 0)
+Hop 0 to 7 / 7 to 0, doubled               -182.8 / -229.0 ps     -194.4 / -205.3 ps
+Hop as extracted, worst (flat)             +4.1 ps (7 to 0)       +7.8 ps (6 to 0)
+Hop 0 to 7 / 7 to 0, as extracted (flat)   +31.2 / +4.1 ps        +14.4 / +11.3 ps
+Adjacent hops' hold at FF, coupling        +65.8 ps               +63.2 ps
+removed
+Top drop VDD / VSS                         1.43% / 1.28%          1.59% / 1.44%
+Lane drop VDD / VSS                        0.40% / 0.38%          0.38% / 0.39%
+Top power                                  314.56 mW              314.23 mW
+Top hold buffers, share of area            4.35%                  4.17%
+Own checks                                 9 of 10                9 of 10
+=========================================  =====================  =====================
+
+The clean-checkout run of this release is given in section 5.5.
+
+5.3 Open
+--------
+
+The revision's aim is not met, and the release is made on the rule set for a missed aim: several
+well-founded layouts (candidates A to I, H2 and the planned arrivals of R13, and R14's
+extraction) still miss the doubled hop, and this one signs off both levels and improves on
+release 1.0's doubled and extracted worst hops and its setup and hold slack.
+
+=====================================  =========================================================
+Item                                   Figure and cause
+=====================================  =========================================================
+Crossbar hop with the trunks'          -207.7 ps at worst (6 to 0), 29 of 56 hops miss at SS,
+coupling doubled (``check-coupling``,  flat; the free tracks beside the long trunks carry other
+in ``signoff/pending``)                spans, since neither router can be kept off them, and the
+                                       repair's slew buffers split the spans (R13, R14)
+Hops under +15 ps as extracted         6 to 0 +7.8, 7 to 0 +11.3, 0 to 6 +12.9 and 0 to 7
+                                       +14.4 ps (flat, SS), against the +15 ps aimed at
+Single hops that lose on release 1.0   0 to 7: +14.4 / -194.4 ps against +31.2 / -182.8 ps; 6 to
+                                       0: +7.8 / -207.7 ps against +32.5 / -178.4 ps (as
+                                       extracted / doubled)
+Lane's planned clock arrivals          not built (R13, section 3)
+Top mutant survivors 7, 8 and 94       no port shows them; proof runs in the testbench's mutant
+                                       results, none a complete ports-only proof
+=====================================  =========================================================
+
+The lane's timing views are still written on the layout tool's own extraction, which leaves out
+the vias' resistance (``tools/README.rst``); flat timing on sign-off's parasitics of both levels
+(``check-flat-timing``) reads the top's worst setup slack 3.1 ps lower than the top's sign-off with those
+views (+7.8 against +10.87 ps).
+
+5.4 Hand-off
+------------
+
+``make handoff`` builds the same folder as for release 1.0 (section 4): both levels' GDS,
+netlists, parasitics at SS, TT and FF, constraints of both modes with every delay resolved, the
+lane's abstract (now cut at the band's crossings) and Liberty at SS, TT and FF, pin tables, the
+capture table and a manifest with each file's checksum and commit. The integration notes give the
+detector's insertion and the drops of this release.
+
+5.5 Clean-Checkout Run
+----------------------
+
+Not yet run for this release.
 
 Release 1.0 stays buildable from its commit: ``git checkout f20fc72`` in a clean clone, then
 ``make signoff`` and ``make handoff`` with an empty ``build/``, as section 2 describes. Main's
-flow, abstract and feed list differ from it, so a build of main gives R13's layouts, not 1.0's.
+flow, abstract and feed list differ from it, so a build of main gives release 1.1's layouts, not
+1.0's.

@@ -625,7 +625,8 @@ to M6 and M7.
 A trunk has one repeater in every channel that it passes, placed in the row at its track's height
 and in one of four columns of the channel. The stacks are thereby spread over the height of the
 lane row. The repeaters are ``BUFx12f`` in SLVT (section 9.3), which the repair on extracted
-parasitics may size. Repair may also buffer a span's taps off it. The roots of the higher trunks,
+parasitics may size; those parasitics include the vias' resistance, as sign-off's do (run record
+R14). Repair may also buffer a span's taps off it. The roots of the higher trunks,
 whose climbs reach 90 um, each get a buffer under the lane's pin where the first repeaters would
 see over 75% of the slew limit. The repeaters stay in the channels, and the lanes contain none.
 

@@ -14,19 +14,21 @@ The design has two levels: the hardened lane partition `xtc_lane`, placed eight 
 
 ## Status
 
-Both levels reach SIGNOFF PASS on main. Main now builds the crossbar trunk band of the plan's
-section 12 (run records R12 and R13): every long trunk between a minimum-width supply wire and a
-free track, the wires replacing the 0.16 um straps over the lane row. The lane's whole sign-off
-run (`--record`, R13) ends SIGNOFF PASS with 27 checks, fed at the band's crossings; the top's
-(`--record`, R13) ends SIGNOFF PASS with 31 checks, setup and hold met in every mode and corner,
-and a static drop of 1.57% on VDD and 1.40% on VSS against its 2% share. With the trunks'
-coupling doubled the worst hop now misses by 196.4 ps, against 229.0 ps in release 1.0; the top's
-worst setup slack is +3.17 ps against 1.0's +4.72 ps. The band is therefore not released:
-**release 1.0 (commit f20fc72) remains the release**, and release 1.1 is open. The
-lane's planned clock arrivals were built and signed off at the lane but taken out, since the top
-could not take their hold cost within its 8% hold-buffer share (R13). Every figure below names
-the run that made it (records in [runs/](runs/index.rst)), and every open item stands in
-[signoff/pending](signoff/pending).
+Both levels reach SIGNOFF PASS on main, which is release 1.1's candidate (the plan's section 12,
+[doc/release.rst](doc/release.rst) section 5). Main builds the crossbar trunk band (run records
+R12 and R13): every long trunk between a minimum-width supply wire and a free track, the wires
+replacing the 0.16 um straps over the lane row. Since run record R14 the top's repair and final
+stages extract with the vias' resistance, as sign-off does, so the flow's last report reads
+sign-off's setup slack within 0.4 ps. The lane's whole sign-off run (`--record`, R13) ends SIGNOFF
+PASS with 27 checks; the top's (`--record`, R14) ends SIGNOFF PASS with 31 checks, setup +10.87 ps
+and hold +9.90 ps in every mode and corner (release 1.0: +4.72 / +8.06 ps), and a static drop of
+1.59% on VDD and 1.44% on VSS against its 2% share. With the trunks' coupling doubled the worst
+hop still misses by 207.7 ps (release 1.0: 229.0 ps), so the revision's aim is not met, and
+release 1.1 is made on the rule for a missed aim: the best layout that signs off and improves on
+1.0's doubled slack, with the miss kept in [signoff/pending](signoff/pending). **Release 1.0
+(commit f20fc72) is the release until release 1.1's clean-checkout run is recorded** (release
+notes, section 5.5). Every figure below names the run that made it (records in
+[runs/](runs/index.rst)), and every open item stands in [signoff/pending](signoff/pending).
 
 The RTL is frozen at commit cf46764, and the outline with it: the top 772.416 x 137.970 um and the
 lane 85.968 x 92.880 um (specification, section 8.1), also goals on die area in the locked limits.
@@ -43,12 +45,13 @@ Closed:
   `runs/signoff.csv`).
 - Top: the trunk band planned track by track (`scripts/trunk_band.py`, plan in
   `flow/xtc_top/trunk_band.tsv`), its supply wires joined to the lanes' pins and channel straps by
-  the kit's single-cut vias, routed with no router violation, repaired on extracted parasitics,
-  merged GDS; whole run with `--record` SIGNOFF PASS (R13).
+  the kit's single-cut vias, routed with no router violation, repaired on parasitics extracted
+  with the vias' resistance (`flow/common/extraction.tcl`), merged GDS; whole run with `--record`
+  SIGNOFF PASS (R14).
 - Hop stage table of all 56 hops as extracted and doubled (`make hop-stages`) and the one-trunk
   study's neighbour patterns (R12); nine candidate layouts and the planned arrivals judged on
-  their detailed routes (R13).
-- Own checks on the final layouts (`make own-checks-final`, R13): nine of ten pass;
+  their detailed routes (R13); the extraction with via resistance (R14).
+- Own checks on the final layouts (`make own-checks-final`, R14): nine of ten pass;
   `check-coupling` fails and is listed below.
 - Faults for every own check, each seen to turn a pass into a fail (`[[fault]]` in the top's
   configuration).
@@ -57,25 +60,23 @@ Closed:
 - Hand-off folder for the octal integrator (`make handoff`).
 - Release 1.0 is commit f20fc72 ([doc/release.rst](doc/release.rst)); it stays buildable from that
   commit as the release notes say.
-- `make signoff` from a clean checkout of commit 47ce2e0 (empty build folder and HOME, 74 minutes)
-  rebuilt both layouts to main's final DEFs byte for byte and ended SIGNOFF PASS at both levels
-  (lane 28 checks, top 32, each with its record check) with the figures below; the own checks
-  passed nine of ten, `check-coupling` failing as listed, so the command ends with an error from
-  its last step.
 - CI (`.ci/run`) on a clean clone of commit f167d21 with an empty HOME: 6 passed, 0 failed, 17
-  minutes; the later commits change documents only.
+  minutes; the later commits before R14 change documents only, and R14 changes the top's repair
+  and final stages, which CI does not run.
 
 Open (each in `signoff/pending`, or the testbench's mutant results):
-- Release 1.1: the crossbar hop with the trunks' coupling doubled misses by 196.4 ps
-  at worst (186.3 ps from lane 0 to 7, 188.3 ps from 7 to 0; `check-coupling`, a listed weakness);
-  as extracted the hops meet by +18.3 and +11.6 ps in flat timing, short of the +15 ps aimed at for
-  the second; the top's worst setup slack (+3.17 ps) is under release 1.0's (+4.72 ps). Causes in
-  run record R13: neither router can be kept off the band's free tracks without losing its routes,
-  the repair's slew buffers split the spans, and the layout tool's extraction leaves out the via
-  resistance that sign-off reads, so the flow's repair cannot aim at sign-off's worst hop. A trial
-  that extracted the repair stage's parasitics with sign-off's commands in OpenROAD (candidate J,
-  not in the flow, no whole run) read setup +11.0 ps and hold +9.9 ps, worst doubled -207.6 ps.
+- Crossbar hop with the trunks' coupling doubled: misses by 207.7 ps at worst (lane 6 to 0),
+  194.4 ps from lane 0 to 7 and 205.3 ps from 7 to 0 (`check-coupling`, a listed weakness). As
+  extracted every hop meets in flat timing, by +7.8 ps at worst; four hops (6 to 0, 7 to 0, 0 to 6,
+  0 to 7) are under the +15 ps aimed at. Against release 1.0 the hop from lane 0 to 7 loses (+14.4 /
+  -194.4 ps against +31.2 / -182.8 ps), and so does 6 to 0. Causes in run records R13 and R14:
+  neither router can be kept off the band's free tracks without losing its routes, and the
+  repair's slew buffers split the spans.
+- Release 1.1's clean-checkout `make signoff` and `make handoff` (release notes, section 5.5).
 - The lane's planned clock arrivals are not built (R13, section 3).
+- The lane's timing views and its own repair still use the layout tool's extraction, without the
+  vias' resistance (`tools/README.rst`); flat timing on sign-off's parasitics of both levels reads
+  the top's worst setup slack at +7.8 ps, 3.1 ps under the top's sign-off with those views.
 - `make signoff` ends with an error from its last step while `check-coupling` fails; both levels'
   sign-off steps in it pass.
 - Top mutant survivors 7, 8 and 94: no port-level case catches them, and none has a complete
@@ -85,37 +86,38 @@ Open (each in `signoff/pending`, or the testbench's mutant results):
 ## Targets
 
 The targets of the specification are listed below against the measured results of main (run
-record R13) and, where they differ, of release 1.0.
+records R13 for the lane and R14 for the top) and, where they differ, of release 1.0.
 
-| Target | Limit | Measured (main, R13) | Release 1.0 | Run |
+| Target | Limit | Measured (main) | Release 1.0 | Run |
 |---|---|---|---|---|
 | Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | same | R13 |
 | Lane setup / hold, every mode and corner | >= 0 | +4.05 ps / +4.03 ps (SS, func) | same | R13 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (`--record`) | SIGNOFF PASS, 32 checks (release run) | R13 |
-| Top setup / hold, every mode and corner | >= 0 | +3.17 ps (hop 1 to 7) / +8.33 ps | +4.72 / +8.06 ps | R13 |
-| Crossbar hop, lane 0 to 7 and 7 to 0 | >= 0, aim +15 ps flat | flat +18.3 / +11.6 ps at SS | +31.2 / +4.1 ps | R13 |
-| Crossbar hop, trunks' coupling doubled / removed | weakness if missed | doubled: -186.3 / -188.3 ps, worst -196.4 ps; removed: adjacent hops' hold +63.2 ps or more at FF | -182.8 / -229.0 ps; +65.8 ps | R13 |
-| Flat timing, both levels as one design | >= 0 | functional: setup +3.3 ps, hold +18.5 ps (SS), +6.0 ps (FF); shift: hold +18.5 ps (SS), +6.0 ps (FF) | setup +4.1 ps | R13 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (`--record`) | SIGNOFF PASS, 32 checks (release run) | R14 |
+| Top setup / hold, every mode and corner | >= 0 | +10.87 ps (hop 7 to 0) / +9.90 ps | +4.72 / +8.06 ps | R14 |
+| Crossbar hop, lane 0 to 7 and 7 to 0 | >= 0, aim +15 ps flat | flat +14.4 / +11.3 ps at SS; worst hop +7.8 ps (6 to 0) | +31.2 / +4.1 ps | R14 |
+| Crossbar hop, trunks' coupling doubled / removed | weakness if missed | doubled: -194.4 / -205.3 ps, worst -207.7 ps (6 to 0); removed: adjacent hops' hold +63.2 ps or more at FF | -182.8 / -229.0 ps; +65.8 ps | R14 |
+| Flat timing, both levels as one design | >= 0 | functional: setup +7.8 ps, hold +18.5 ps (SS), +6.0 ps (FF); shift: hold +18.5 ps (SS), +6.0 ps (FF) | setup +4.1 ps | R14 |
 | Throughput | >= 425.0 GS/s | 425.1 GS/s | same | bench `workload` |
 | Latency, launch to detector output | <= 11 cycles | 9.28 cycles, worst lane and phase (RTL and final netlists, eight phases and 10 ps either side of an edge) | same | `make sim-phases` |
-| `lane_clk` insertion, top pin to capture flops | <= 300 ps | 255.6 ps worst lane (SS, flat) | 256.0 ps | R13 |
-| Capture skew / data-to-clock band | <= 80 ps / 120 ps | 4.6 ps / 72.7 ps at SS, 5.2 / 32.3 ps at FF, worst lane (flat) | 77.5 / 34.7 ps band | R13 |
-| `core_clk` insertion / skew across the hierarchy | <= 600 ps / 100 ps | 541.7 ps / 33.9 ps at SS, 368.3 / 25.5 ps at FF (flat) | 537.5 / 31.6 ps at SS | R13 |
-| `core_clk` groups against their planned arrivals | within +-50 ps (specification 5.1) | every group within its window (`check-clocks`) | same | R13 |
-| SLVT share of cells | <= 32% | lane 0.4%, top 17.9% | top 13.5% | R13 |
-| Hold buffers, share of cell area | < 8% | lane 4.50%, top 3.26% | top 4.35% | R13 |
+| `lane_clk` insertion, top pin to capture flops | <= 300 ps | 255.6 ps worst lane (SS, flat) | 256.0 ps | R14 |
+| Capture skew / data-to-clock band | <= 80 ps / 120 ps | 4.6 ps / 74.5 ps at SS, 5.2 / 34.9 ps at FF, worst lane (flat) | 77.5 / 34.7 ps band | R14 |
+| `core_clk` insertion / skew across the hierarchy | <= 600 ps / 100 ps | 541.6 ps / 32.5 ps at SS, 370.6 / 26.6 ps at FF (flat) | 537.5 / 31.6 ps at SS | R14 |
+| `core_clk` groups against their planned arrivals | within +-50 ps (specification 5.1) | every group within its window (`check-clocks`) | same | R14 |
+| SLVT share of cells | <= 32% | lane 0.4%, top 16.7% | top 13.5% | R14 |
+| Hold buffers, share of cell area | < 8% | lane 4.50%, top 4.17% | top 4.35% | R14 |
 | Lane utilization | 58% at placement | 58.73% at placement, 62.86% on the final lane | same | R13 |
 | Top channels | <= 12 um | 10.368 um between lanes, 6.048 um at the ends | same | R10 |
-| Static IR drop, top | 2.0% | 1.57% VDD, 1.40% VSS | 1.43% / 1.28% | R13 |
+| Static IR drop, top | 2.0% | 1.59% VDD, 1.44% VSS | 1.43% / 1.28% | R14 |
 | Static IR drop, lane | 1.0% | 0.38% VDD, 0.39% VSS, fed at the band's crossings | 0.40% / 0.38% | R13 |
-| Static IR drop, both levels added | 3% | 1.94% VDD, 1.79% VSS (`check-ir`) | 1.83% / 1.67% | R13 |
+| Static IR drop, both levels added | 3% | 1.96% VDD, 1.83% VSS (`check-ir`) | 1.83% / 1.67% | R14 |
 | Lane cells | about 27,000 (ceiling 54,000) | 28,091 placed | same | R10 |
-| Top cells | about 18,000 own (ceiling 54,000 synthesized) | 15,758 synthesized; 39,939 placed | 40,514 placed | R13 |
-| Mutants, all / control | 85% / 70% | lane 100% / 100%; top 93.3% / 90.0% | same | R13 |
-| Coverage, lines and branches | 90% | lane 100% / 100%; top 100% / 100% | same | R13 |
+| Top cells | about 18,000 own (ceiling 54,000 synthesized) | 15,758 synthesized; 40,416 placed | 40,514 placed | R14 |
+| Mutants, all / control | 85% / 70% | lane 100% / 100%; top 93.3% / 90.0% | same | R14 |
+| Coverage, lines and branches | 90% | lane 100% / 100%; top 100% / 100% | same | R14 |
 
-The figures of main come from the whole sign-off runs and own checks of run record R13 on commits
-8997deb (lane) and 47ce2e0 (top and own checks); those of release 1.0 from commit f20fc72.
+The figures of main come from the lane's whole sign-off run of run record R13 (commit 8997deb),
+and from the top's whole sign-off run and the own checks of run record R14 (commit 4bed0b5, main's
+build); those of release 1.0 from commit f20fc72.
 
 ## Building
 
