@@ -247,7 +247,8 @@ Release 1.0 signed off both levels with the crossbar hop as the block's weak poi
 trunks' coupling doubled it missed by 229.0 ps. The revision for release 1.1 (a trunk band with
 supply wires beside the long trunks, and planned clock arrivals in the lane) was read once more for
 its failures, each shown with a failing case. Run record R12 gives the hop's stages before the
-change, and run record R13 the candidate layouts and what was kept.
+change, run record R13 the candidate layouts and what was kept, and run record R14 the extraction
+with the vias' resistance that release 1.1 keeps.
 
 .. list-table::
    :header-rows: 1

@@ -108,9 +108,11 @@ coupling doubled. Its RTL and outline are release 1.0's, and so is the one-cycle
 Figure                                     Release 1.0            Release 1.1
 =========================================  =====================  =====================
 Lane whole sign-off                        SIGNOFF PASS, 28       SIGNOFF PASS, 27
-                                           (release run, R10)     (``--record``, R13)
+                                           (release run, R10)     (``--record``, R13);
+                                                                  28 in the release run
 Top whole sign-off                         SIGNOFF PASS, 32       SIGNOFF PASS, 31
-                                           (release run, R11)     (``--record``, R14)
+                                           (release run, R11)     (``--record``, R14);
+                                                                  32 in the release run
 Top setup / hold, worst                    +4.72 / +8.06 ps       +10.87 / +9.90 ps
 Hop doubled, worst                         -229.0 ps (7 to 0)     -207.7 ps (6 to 0)
 Hop 0 to 7 / 7 to 0, doubled               -182.8 / -229.0 ps     -194.4 / -205.3 ps
@@ -125,7 +127,8 @@ Top hold buffers, share of area            4.35%                  4.17%
 Own checks                                 9 of 10                9 of 10
 =========================================  =====================  =====================
 
-The clean-checkout run of this release is given in section 5.5.
+The lane's figures are those of its whole run in run record R13, the top's those of run record
+R14; the clean-checkout run of this release (section 5.5) gave the same.
 
 5.3 Open
 --------
@@ -169,7 +172,24 @@ detector's insertion and the drops of this release.
 5.5 Clean-Checkout Run
 ----------------------
 
-Not yet run for this release.
+Release 1.1 is commit 8224056. ``make signoff`` ran from a clean checkout of it, with an empty
+build folder and an empty HOME, in 82 minutes:
+
+- The lane rebuilt from synthesis to the final DEF and GDS of main's build (run record R13), byte
+  for byte, and its views to the committed ones; its whole run ended SIGNOFF PASS, 28 checks,
+  record 17 of 17 (setup +4.05 ps, hold +4.03 ps).
+- The top rebuilt to the final DEF of run record R14, byte for byte (every stage's DEF from the
+  floorplan on was the same), and to a merged GDS whose 15,321,120 records are the same but for
+  the dates in its library and cell headers; its whole run ended SIGNOFF PASS, 32 checks, record
+  17 of 17 (setup +10.87 ps, hold +9.90 ps, 314.23 mW).
+- The own checks passed nine of ten with the figures of run record R14; ``check-coupling`` failed
+  as listed in section 5.3, so ``make signoff`` ends with an error from its last step.
+
+``make handoff`` then wrote the 29 files of section 4 in 40 seconds, its manifest naming commit
+8224056 and a clean tree. In the same checkout, with the release bars (``--release``), the lane's
+run ended SIGNOFF PASS, 28 checks, in 15 minutes, and the top's SIGNOFF PASS, 32 checks (faults 9
+of 9, the release's own faults included; record 17 of 17), in 45 minutes. CI (``.ci/run``) on a clean clone of the same commit with an empty HOME
+passed 6 of 6 in 17 minutes. The commits after 8224056 change documents only.
 
 Release 1.0 stays buildable from its commit: ``git checkout f20fc72`` in a clean clone, then
 ``make signoff`` and ``make handoff`` with an empty ``build/``, as section 2 describes. Main's

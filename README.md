@@ -14,8 +14,8 @@ The design has two levels: the hardened lane partition `xtc_lane`, placed eight 
 
 ## Status
 
-Both levels reach SIGNOFF PASS on main, which is release 1.1's candidate (the plan's section 12,
-[doc/release.rst](doc/release.rst) section 5). Main builds the crossbar trunk band (run records
+**Release 1.1 is commit 8224056** (the plan's section 12, [doc/release.rst](doc/release.rst)
+section 5), and both levels reach SIGNOFF PASS on it. Main builds the crossbar trunk band (run records
 R12 and R13): every long trunk between a minimum-width supply wire and a free track, the wires
 replacing the 0.16 um straps over the lane row. Since run record R14 the top's repair and final
 stages extract with the vias' resistance, as sign-off does, so the flow's last report reads
@@ -25,9 +25,11 @@ and hold +9.90 ps in every mode and corner (release 1.0: +4.72 / +8.06 ps), and 
 1.59% on VDD and 1.44% on VSS against its 2% share. With the trunks' coupling doubled the worst
 hop still misses by 207.7 ps (release 1.0: 229.0 ps), so the revision's aim is not met, and
 release 1.1 is made on the rule for a missed aim: the best layout that signs off and improves on
-1.0's doubled slack, with the miss kept in [signoff/pending](signoff/pending). **Release 1.0
-(commit f20fc72) is the release until release 1.1's clean-checkout run is recorded** (release
-notes, section 5.5). Every figure below names the run that made it (records in
+1.0's doubled slack, with the miss kept in [signoff/pending](signoff/pending). `make signoff` from
+a clean checkout of 8224056 rebuilt both levels to main's final DEFs byte for byte and ended
+SIGNOFF PASS at both (lane 28 checks, top 32, each with its record check), and `make handoff`
+wrote the integrator's folder (release notes, section 5.5). Release 1.0 (commit f20fc72) stays
+buildable. Every figure below names the run that made it (records in
 [runs/](runs/index.rst)), and every open item stands in [signoff/pending](signoff/pending).
 
 The RTL is frozen at commit cf46764, and the outline with it: the top 772.416 x 137.970 um and the
@@ -58,11 +60,16 @@ Closed:
 - Top mutant survivors 7, 8 and 94: proof runs recorded for each ([tb/mutants.rst](tb/mutants.rst),
   section 4); none is a complete ports-only proof, so all three stay survivors (below).
 - Hand-off folder for the octal integrator (`make handoff`).
-- Release 1.0 is commit f20fc72 ([doc/release.rst](doc/release.rst)); it stays buildable from that
-  commit as the release notes say.
-- CI (`.ci/run`) on a clean clone of commit f167d21 with an empty HOME: 6 passed, 0 failed, 17
-  minutes; the later commits before R14 change documents only, and R14 changes the top's repair
-  and final stages, which CI does not run.
+- Release 1.1 is commit 8224056, release 1.0 commit f20fc72 ([doc/release.rst](doc/release.rst));
+  1.0 stays buildable from its commit as the release notes say.
+- `make signoff` from a clean checkout of 8224056 (empty build folder and HOME, 82 minutes): both
+  levels rebuilt to main's final DEFs byte for byte, both whole runs SIGNOFF PASS (lane 28 checks,
+  top 32, record 17 of 17 each), own checks nine of ten with `check-coupling` failing as listed,
+  so the command ends with an error from its last step; `make handoff` then wrote 29 files; the
+  release runs (`--release`) in the same checkout ended SIGNOFF PASS at both levels (lane 28
+  checks, top 32).
+- CI (`.ci/run`) on a clean clone of commit 8224056 with an empty HOME: 6 passed, 0 failed, 17
+  minutes; the later commits change documents only.
 
 Open (each in `signoff/pending`, or the testbench's mutant results):
 - Crossbar hop with the trunks' coupling doubled: misses by 207.7 ps at worst (lane 6 to 0),
@@ -72,7 +79,6 @@ Open (each in `signoff/pending`, or the testbench's mutant results):
   -194.4 ps against +31.2 / -182.8 ps), and so does 6 to 0. Causes in run records R13 and R14:
   neither router can be kept off the band's free tracks without losing its routes, and the
   repair's slew buffers split the spans.
-- Release 1.1's clean-checkout `make signoff` and `make handoff` (release notes, section 5.5).
 - The lane's planned clock arrivals are not built (R13, section 3).
 - The lane's timing views and its own repair still use the layout tool's extraction, without the
   vias' resistance (`tools/README.rst`); flat timing on sign-off's parasitics of both levels reads
@@ -85,14 +91,15 @@ Open (each in `signoff/pending`, or the testbench's mutant results):
 
 ## Targets
 
-The targets of the specification are listed below against the measured results of main (run
-records R13 for the lane and R14 for the top) and, where they differ, of release 1.0.
+The targets of the specification are listed below against the measured results of release 1.1,
+commit 8224056 (run records R13 for the lane and R14 for the top), and, where they differ, of
+release 1.0.
 
-| Target | Limit | Measured (main) | Release 1.0 | Run |
+| Target | Limit | Release 1.1 (8224056) | Release 1.0 (f20fc72) | Run |
 |---|---|---|---|---|
-| Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | same | R13 |
+| Lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (`--record`); 28 in the release run | same | R13 |
 | Lane setup / hold, every mode and corner | >= 0 | +4.05 ps / +4.03 ps (SS, func) | same | R13 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (`--record`) | SIGNOFF PASS, 32 checks (release run) | R14 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (`--record`); 32 in the clean checkout's run and in the release run | SIGNOFF PASS, 32 checks (release run) | R14 |
 | Top setup / hold, every mode and corner | >= 0 | +10.87 ps (hop 7 to 0) / +9.90 ps | +4.72 / +8.06 ps | R14 |
 | Crossbar hop, lane 0 to 7 and 7 to 0 | >= 0, aim +15 ps flat | flat +14.4 / +11.3 ps at SS; worst hop +7.8 ps (6 to 0) | +31.2 / +4.1 ps | R14 |
 | Crossbar hop, trunks' coupling doubled / removed | weakness if missed | doubled: -194.4 / -205.3 ps, worst -207.7 ps (6 to 0); removed: adjacent hops' hold +63.2 ps or more at FF | -182.8 / -229.0 ps; +65.8 ps | R14 |
@@ -115,9 +122,10 @@ records R13 for the lane and R14 for the top) and, where they differ, of release
 | Mutants, all / control | 85% / 70% | lane 100% / 100%; top 93.3% / 90.0% | same | R14 |
 | Coverage, lines and branches | 90% | lane 100% / 100%; top 100% / 100% | same | R14 |
 
-The figures of main come from the lane's whole sign-off run of run record R13 (commit 8997deb),
-and from the top's whole sign-off run and the own checks of run record R14 (commit 4bed0b5, main's
-build); those of release 1.0 from commit f20fc72.
+The figures of release 1.1 come from the lane's whole sign-off run of run record R13 (commit
+8997deb), and from the top's whole sign-off run and the own checks of run record R14 (commit
+4bed0b5, main's build); the clean-checkout run of commit 8224056 gave the same. Those of release
+1.0 come from commit f20fc72.
 
 ## Building
 
