@@ -112,6 +112,16 @@ by the 4.7 ps that its own extraction read over the final report. Its rounds the
 by its own figure (``RCX-0970``, every round made), against +15.2 ps, and the final report read
 +9.8 ps against +10.5 ps. It is not kept and had no sign-off run.
 
+A second trial (after release 1.1 was built, from the same routed database) let the two repair
+rounds read the trunk nets' coupling doubled, as ``check-coupling`` reads it, by reading those
+6,473 nets' parasitics a second time with a coupling factor of 2. The repair started from
+-362.6 ps doubled (-100.6 ps as extracted) and round 2 from -269.8 ps, while the routed repair,
+on the layout tool's extraction, started from -94.4 ps as extracted and ended at +0.9 ps by its
+own figure. The final report read -4.9 ps at SS as extracted, so the trial fails setup, with
+44,081 cells and 21.1% SLVT (this run: 40,416 and 16.7%). Its repair also moved the tap of a hop
+from lane 0 to lane 1 onto the repeater in channel 1, off the planned chain, which ``make
+hop-stages`` refuses, so no stage table was made. It is not kept.
+
 Main keeps this flow. Against release 1.0 it improves the top's setup and hold slack (+10.87 /
 +9.90 ps against +4.72 / +8.06 ps), the worst hop as extracted (+7.8 against +4.1 ps) and the worst
 doubled hop (-207.7 against -229.0 ps). It loses on single hops: the hop from lane 0 to 7 reads
