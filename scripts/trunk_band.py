@@ -18,9 +18,15 @@
 #                each net every few microns.
 #   spare        what is left below the row's upper margin.
 #
+# The grid builder adds three 0.288 um straps over the lane row (pdn.tcl),
+# inside the middle band. No wire of the band may lie within 0.232 um of a
+# strap's centre (half the strap, half a wire and the 0.072 um spacing of
+# wide M6), so those tracks are written as role strap and the plan goes on
+# past them; each strap counts as one of the middle band's supply wires.
+#
 # Columns: track (index on the top's M6 grid), y (um, the die's), lane_y
-# (um above the lane's origin), role (shield, trunk, free, spare), net (VDD or
-# VSS for a shield), slot (a trunk's index in its band, from 0) and band
+# (um above the lane's origin), role (shield, trunk, free, strap, spare), net
+# (VDD or VSS for a shield or a strap), slot (a trunk's index in its band, from 0) and band
 # (long or middle).
 import argparse
 
@@ -33,8 +39,13 @@ parser.add_argument("--lane-height", type=float, default=92.880, help="lane heig
 parser.add_argument("--margin", type=float, default=0.5, help="kept free at the row's edges, um")
 parser.add_argument("--long-trunks", type=int, default=388)
 parser.add_argument("--middle-trunks", type=int, default=388)
-parser.add_argument("--middle-supplies", type=int, default=31,
-                    help="supply wires in the middle band")
+parser.add_argument("--middle-supplies", type=int, default=27,
+                    help="supply wires of the middle band's own, the straps not counted")
+parser.add_argument("--strap", action="append", default=["VSS=87.696", "VDD=89.104", "VSS=94.800"],
+                    help="NET=Y, a 0.288 um strap of the grid builder's over the row, um")
+parser.add_argument("--strap-clearance", type=float, default=0.232,
+                    help="least distance from a strap's centre to a band track, um")
+parser.add_argument("--spare", type=int, default=3, help="tracks left spare at least")
 args = parser.parse_args()
 
 pitch = args.track_pitch
@@ -47,7 +58,25 @@ nets = ["VSS", "VDD"]
 shields = 0
 
 
+straps = []
+for item in args.strap:
+    net, _, value = item.partition("=")
+    if net not in ("VDD", "VSS"):
+        raise SystemExit(f"trunk_band: strap of unknown net {net}")
+    straps.append((float(value), net))
+
+
+def strap_at(index):
+    y = args.track_offset + (first + index) * pitch
+    for centre, net in straps:
+        if abs(y - centre) < args.strap_clearance - 1e-6:
+            return net
+    return None
+
+
 def add(role, net="-", slot="-", band="-"):
+    while strap_at(len(rows)) is not None:
+        rows.append(["strap", strap_at(len(rows)), "-", "middle"])
     rows.append([role, net, slot, band])
 
 
@@ -70,6 +99,10 @@ for group in range(args.long_trunks // 2):
 shield("long")
 add("free", "-", "-", "long")
 
+for centre, net in straps:
+    if centre < args.track_offset + (first + len(rows)) * pitch:
+        raise SystemExit(f"trunk_band: the strap at {centre} um lies below the middle band")
+
 groups = args.middle_trunks // 2
 slot = 0
 placed = 0
@@ -84,8 +117,11 @@ for group in range(groups):
         add("free", "-", "-", "middle")
         placed += 1
 
-if len(rows) > available:
-    raise SystemExit(f"trunk_band: the plan takes {len(rows)} tracks, the row has {available}")
+if len(rows) + args.spare > available:
+    raise SystemExit(f"trunk_band: the plan takes {len(rows)} tracks and {args.spare} spare, the row has {available}")
+for index in range(len(rows), available):
+    if strap_at(index) is not None:
+        raise SystemExit(f"trunk_band: a strap lies above the planned tracks")
 while len(rows) < available:
     add("spare")
 
