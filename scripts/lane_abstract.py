@@ -38,11 +38,28 @@ with open(args.band) as file:
             if row["net"] not in offsets:
                 sys.exit(f"lane_abstract: supply wire of unknown net {row['net']} in {args.band}")
             offsets[row["net"]].append(float(row["lane_y"]))
+planned_straps = []
+with open(args.band) as file:
+    header = None
+    for line in file:
+        if line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if header is None:
+            header = fields
+            continue
+        row = dict(zip(header, fields))
+        if row.get("role") == "strap":
+            planned_straps.append((row["net"], round(float(row["lane_y"]), 3)))
+given_straps = []
 for item in args.strap:
     net, _, value = item.partition("=")
     if net not in offsets:
         sys.exit(f"lane_abstract: strap of unknown net {net}")
+    given_straps.append((net, round(float(value), 3)))
     offsets[net].append(float(value))
+if sorted(given_straps) != sorted(planned_straps):
+    sys.exit(f"lane_abstract: the straps given {sorted(given_straps)} are not the band's {sorted(planned_straps)}")
 for net, heights in offsets.items():
     if not heights:
         sys.exit(f"lane_abstract: {args.band} has no supply wire of {net}")

@@ -18,14 +18,16 @@
 #                each net every few microns.
 #   spare        what is left below the row's upper margin.
 #
-# The grid builder adds three 0.288 um straps over the lane row (pdn.tcl),
-# inside the middle band. No wire of the band may lie within 0.232 um of a
-# strap's centre (half the strap, half a wire and the 0.072 um spacing of
-# wide M6), so those tracks are written as role strap and the plan goes on
-# past them; each strap counts as one of the middle band's supply wires.
+# Three 0.288 um straps cross the middle band (pdn.tcl), where the lanes'
+# M5 pins get the kit's wide M5 to M6 vias. Without them the grid builder
+# adds straps of its own wherever tracks are left, which moved with every
+# change of the plan. No band wire may lie within 0.232 um of a strap's
+# centre (half the strap, half a wire and the 0.072 um spacing of wide M6):
+# the strap's track is role strap, the three on each side keepout, and the
+# plan goes on past them. Each strap counts as a middle supply wire.
 #
 # Columns: track (index on the top's M6 grid), y (um, the die's), lane_y
-# (um above the lane's origin), role (shield, trunk, free, strap, spare), net
+# (um above the lane's origin), role (shield, trunk, free, strap, keepout, spare), net
 # (VDD or VSS for a shield or a strap), slot (a trunk's index in its band, from 0) and band
 # (long or middle).
 import argparse
@@ -74,9 +76,15 @@ def strap_at(index):
     return None
 
 
+def strap_centre(index):
+    y = args.track_offset + (first + index) * pitch
+    return any(abs(y - centre) < 1e-6 for centre, _ in straps)
+
+
 def add(role, net="-", slot="-", band="-"):
     while strap_at(len(rows)) is not None:
-        rows.append(["strap", strap_at(len(rows)), "-", "middle"])
+        kind = "strap" if strap_centre(len(rows)) else "keepout"
+        rows.append([kind, strap_at(len(rows)), "-", "middle"])
     rows.append([role, net, slot, band])
 
 
@@ -102,6 +110,8 @@ add("free", "-", "-", "long")
 for centre, net in straps:
     if centre < args.track_offset + (first + len(rows)) * pitch:
         raise SystemExit(f"trunk_band: the strap at {centre} um lies below the middle band")
+    if abs((centre - args.track_offset) / pitch - round((centre - args.track_offset) / pitch)) > 1e-6:
+        raise SystemExit(f"trunk_band: the strap at {centre} um is not on an M6 track")
 
 groups = args.middle_trunks // 2
 slot = 0

@@ -70,6 +70,14 @@ foreach {y net} [trunk_band_shields] {
     m6_strap $y $net $band_wire_width
 }
 
+# The kit's M5 to M6 vias onto the lanes' 0.12 um M5 pins need M6 of
+# 0.288 um. Left out, the grid builder adds such straps itself wherever
+# tracks are left (PDN-0250), across planned trunk tracks and at heights that
+# moved with every change of the plan, so the plan places them.
+foreach {y net} [trunk_band_straps] {
+    m6_strap $y $net 0.288
+}
+
 m6_strap [expr {$lane_north + 1.6}] VDD 0.288
 m6_strap [expr {$lane_north + 4.3}] VSS 0.288
 
@@ -199,17 +207,34 @@ foreach net_name {VDD VSS} {
 puts "pdn: $cut local strap shapes and vias cut"
 
 # ----------------------------------------------------------------------------
-# Straps the grid builder adds
+# Band wires' vias
 # ----------------------------------------------------------------------------
-# The kit generates M5 to M6 vias only between wires of 0.024 and 0.032 um,
-# or onto M6 of 0.288 um, so the grid leaves the band's wires without a via
-# to the lanes' M5 supply pins and to the channel straps, and the grid
-# builder adds three 0.288 um straps over the lane row (VSS at 87.696 and
-# 94.800 um, VDD at 89.104 um), which cross some of the middle trunks'
-# tracks. They stay: with them taken out, placement and the first global
-# route came out with 3,142 tracks of overflow against 77 (run record R13,
-# candidates C to G against B and H). The band's vias to M5 go in before
-# detailed routing (trunk_band_vias in trunk_band.tcl).
+# The band's 0.032 um wires meet the lanes' M5 pins and the channel straps
+# by the kit's single-cut vias, which go in before detailed routing
+# (trunk_band_vias in trunk_band.tcl). With the plan's three wide straps the
+# grid builder must add no strap of its own.
+set added_straps 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$pdn_block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+            set centre [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            if {$centre <= $lane_south || $centre >= $lane_north} continue
+            set planned 0
+            foreach {y net} [concat [trunk_band_shields] [trunk_band_straps]] {
+                if {abs($y - $centre) < 0.0005 && $net eq $net_name} {
+                    set planned 1
+                }
+            }
+            if {!$planned} {
+                incr added_straps
+            }
+        }
+    }
+}
+if {$added_straps} {
+    error "pdn: $added_straps M6 supply shapes over the lane row are not in the band's plan"
+}
 
-puts [format "pdn: M6 over the lane row, %d supply wires of %.3f um on the trunk band's tracks" \
-    [expr {[llength [trunk_band_shields]] / 2}] $band_wire_width]
+puts [format "pdn: M6 over the lane row, %d supply wires of %.3f um and %d straps of 0.288 um on the band's tracks" \
+    [expr {[llength [trunk_band_shields]] / 2}] $band_wire_width [expr {[llength [trunk_band_straps]] / 2}]]
