@@ -16,12 +16,12 @@ flow_hook constraints
 
 source flow/xtc_lane/timing.tcl
 source flow/xtc_lane/report.tcl
+source flow/common/extraction.tcl
 define_lane_modes $corners
 
-extract_parasitics -ext_model_file $kit_rcx_rules
-set spef [file join $build eco_start.spef]
-write_spef $spef
-read_spef $spef
+# Extracted with the vias' resistance, as sign-off reads them
+set rcx_lefs [concat [list $kit_tech_lef] $kit_cell_lefs]
+extract_stage [file join $build eco_start.spef] $rcx_lefs
 read_lane_constraints
 allow_hold_cells
 report_stage eco_start

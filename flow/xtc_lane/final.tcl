@@ -24,15 +24,15 @@ save_stage $build final
 # Extracted timing
 # ============================================================================
 # The kit has one set of RC rules. The file is read for every scene, so that
-# the fast corner's hold is timed on it too.
+# the fast corner's hold is timed on it too. It is extracted with the vias'
+# resistance, as in the repair stage, and the timing views read it as well.
 source flow/xtc_lane/timing.tcl
 source flow/xtc_lane/report.tcl
+source flow/common/extraction.tcl
 define_lane_modes $corners
 
-extract_parasitics -ext_model_file $kit_rcx_rules
-set spef [file join $build final.spef]
-write_spef $spef
-read_spef $spef
+set rcx_lefs [concat [list $kit_tech_lef] $kit_cell_lefs]
+extract_stage [file join $build final.spef] $rcx_lefs
 read_lane_constraints
 
 report_clock_tree final $corners

@@ -4,8 +4,9 @@
 # VIEW_CORNER names the corner (SS, TT or FF), VIEW_DB the stage and VIEW_DIR
 # the folder. One corner a session: with several loaded, every view would
 # get the slow clock-to-output. The SS session also writes the abstract.
-# Behind the tree the views are timed on the stage's extracted parasitics,
-# with clocks propagated and port budgets from the tree's mean arrival.
+# Behind the tree the views are timed on the stage's extracted parasitics
+# (for the final lane, final.tcl's, with the vias' resistance), with clocks
+# propagated and port budgets from the tree's mean arrival.
 
 set kit_flavours {R L SL}
 source flow/common/session.tcl

@@ -114,7 +114,11 @@ lane-route: $(LANE_BUILD)/route.odb
 # ----------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
-$(LANE_BUILD)/eco.stamp: $(LANE_SESSION) flow/xtc_lane/eco.tcl flow/xtc_lane/fill.tcl $(LANE_TIMING) FORCE
+# The repair and final stages extract in OpenROAD, with the vias' resistance
+# (flow/common/extraction.tcl), and the views read the final stage's SPEF.
+LANE_EXTRACTION := flow/common/extraction.tcl flow/common/rcx.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+$(LANE_BUILD)/eco.stamp: $(LANE_SESSION) flow/xtc_lane/eco.tcl flow/xtc_lane/fill.tcl $(LANE_TIMING) $(LANE_EXTRACTION) FORCE
 	@$(STAMP)
 
 $(LANE_BUILD)/eco.odb: $(LANE_BUILD)/route.odb $(LANE_BUILD)/eco.stamp
@@ -128,7 +132,7 @@ LANE_FINAL_FROM := eco
 LANE_FLAVOURS   := R L SL
 LAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 
-$(LANE_BUILD)/final.stamp: $(LANE_SESSION) flow/xtc_lane/final.tcl $(LANE_TIMING) FORCE
+$(LANE_BUILD)/final.stamp: $(LANE_SESSION) flow/xtc_lane/final.tcl $(LANE_TIMING) $(LANE_EXTRACTION) FORCE
 	@$(STAMP)
 
 $(LANE_BUILD)/final.odb: export FINAL_FROM = $(LANE_FINAL_FROM)
@@ -136,7 +140,7 @@ $(LANE_BUILD)/final.odb: $(LANE_BUILD)/$(LANE_FINAL_FROM).odb $(LANE_BUILD)/fina
 	$(call layout,flow/xtc_lane/final.tcl,$(LANE_BUILD)/logs/final.log)
 	@grep -E "^final: " $(LANE_BUILD)/logs/final.log
 
-$(LANE_BUILD)/final.def: $(LANE_BUILD)/final.odb
+$(LANE_BUILD)/final.def $(LANE_BUILD)/final.spef: $(LANE_BUILD)/final.odb
 
 $(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def flow/common/gds_merge.py
 	$(LAYOUT_PYTHON) flow/common/gds_merge.py --lyt $(shell tclsh flow/common/libs.tcl LYT) \
@@ -166,7 +170,7 @@ LANE_VIEW_CORNERS := SS TT FF
 $(LANE_BUILD)/views/xtc_lane_%.lib: export VIEW_CORNER = $*
 $(LANE_BUILD)/views/xtc_lane_%.lib: export VIEW_DB     = final
 $(LANE_BUILD)/views/xtc_lane_%.lib: export VIEW_DIR    = views
-$(LANE_BUILD)/views/xtc_lane_%.lib: $(LANE_BUILD)/final.odb flow/xtc_lane/views.tcl $(LANE_SDC)
+$(LANE_BUILD)/views/xtc_lane_%.lib: $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef flow/xtc_lane/views.tcl $(LANE_SDC)
 	$(call layout_view,flow/xtc_lane/views.tcl,$(LANE_BUILD)/logs/views_$*.log)
 
 $(LANE_BUILD)/views/xtc_lane.abstract.lef: $(LANE_BUILD)/views/xtc_lane_SS.lib
