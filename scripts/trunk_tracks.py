@@ -6,8 +6,14 @@
 # and 7) and the middle lanes apart: the M6 wire over the lanes, the share on
 # each span's longest track, what kind of track that is in the plan (trunk or
 # free, in which band, or off the band), and each layer's wire. It also sums
-# the M6 over the lanes that lies on the plan's free tracks. A measurement
-# for the run records; it exits 1 only when it cannot read its inputs.
+# the M6 over the lanes that lies on the plan's free tracks.
+#
+# With --spans (the list that trunk_spans.tcl writes) it also checks the
+# layout against the fixed spans, and exits 1 where a span's fixed M6 route
+# is missing or changed, or where M6 of any other net lies over a lane on a
+# trunk's track or a free track. A trunk's track carries that trunk's spans
+# and its root alone, but over the trunk's own lane, where no span of it
+# runs, the roots of that lane may take it; a free track carries nothing.
 import argparse
 import collections
 import re
@@ -17,6 +23,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--band", required=True)
 parser.add_argument("--lane-width", type=float, default=85.968)
+parser.add_argument("--spans", help="the fixed spans' list from trunk_spans.tcl")
 args = parser.parse_args()
 
 plan = {}
@@ -31,6 +38,7 @@ with open(args.band) as file:
             continue
         row = dict(zip(header, fields))
         plan[round(float(row["y"]) * 1000)] = (row["role"], row["band"])
+track_of_y = {key: key for key in plan}
 if not plan:
     sys.exit(f"trunk_tracks: no track in {args.band}")
 
@@ -119,6 +127,84 @@ for net, body in nets.items():
     role, band = plan.get(track, ("off the band", ""))
     record["kinds"][f"{role} {band}".strip()] += 1
 
+
+# ----------------------------------------------------------------------------
+# Check against the fixed spans
+# ----------------------------------------------------------------------------
+def trunk_of(net, body):
+    match = re.match(r"xbar_trunk_(\d+)_(.+)_\d+_out$", net)
+    if match:
+        return f"{match.group(1)}_{match.group(2)}"
+    root = re.search(r"\( u_lane(\d+) xb_(\S+) \)", body)
+    if root:
+        return f"{root.group(1)}_{re.sub(r'[^a-z0-9]+', '_', root.group(2))}"
+    return None
+
+
+faults = 0
+if args.spans:
+    planned = {}
+    owner = {}
+    with open(args.spans) as file:
+        header = None
+        for line in file:
+            if line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if header is None:
+                header = fields
+                continue
+            row = dict(zip(header, fields))
+            y = round(float(row["y"]) * units)
+            planned[row["net"]] = (y, round(float(row["x_low"]) * units), round(float(row["x_high"]) * units))
+            owner[y] = trunk_of(row["net"], "")
+    if not planned:
+        sys.exit(f"trunk_tracks: no span in {args.spans}")
+    missing = []
+    for net, (y, x_low, x_high) in planned.items():
+        body = nets.get(net, "")
+        fixed = re.search(r"\+ FIXED M6 \( (-?\d+) (-?\d+) \) \( (-?\d+) \* \)", body)
+        if not fixed or (int(fixed.group(2)), int(fixed.group(1)), int(fixed.group(3))) != (y, x_low, x_high):
+            missing.append(net)
+    intruders = collections.Counter()
+    roots_aside = collections.Counter()
+    intruding = 0.0
+    for net, body in nets.items():
+        trunk = trunk_of(net, body)
+        for layer, start, end in segments(body):
+            if layer != "M6" or start[1] != end[1]:
+                continue
+            role = plan.get(round(start[1] * 1000 / units), ("", ""))[0]
+            if role not in ("trunk", "free"):
+                continue
+            low, high = min(start[0], end[0]), max(start[0], end[0])
+            for lane, (left, right) in enumerate(spans_x):
+                over = max(0, min(high, right) - max(low, left)) / units
+                if over <= 0:
+                    continue
+                track_owner = owner.get(start[1])
+                if role == "trunk" and track_owner == trunk:
+                    continue
+                # A root may cross its own lane on any track of its lane's
+                # trunks, none of which has a span there
+                if (role == "trunk" and trunk is not None and not net.startswith("xbar_trunk_")
+                        and trunk.split("_")[0] == str(lane) and track_owner
+                        and track_owner.split("_")[0] == str(lane)):
+                    roots_aside[net] += over
+                    continue
+                intruders[net] += over
+                intruding += over
+    print(f"trunk_tracks: {len(planned) - len(missing)} of {len(planned)} spans keep their fixed M6 route")
+    print(f"trunk_tracks: {len(intruders)} nets with {intruding:.1f} um of M6 over the lanes on another "
+          f"trunk's track or a free track")
+    print(f"trunk_tracks: {len(roots_aside)} roots with {sum(roots_aside.values()):.1f} um over their own lane "
+          f"on another of its trunks' tracks")
+    for net in missing[:10]:
+        print(f"trunk_tracks: fixed route missing or changed: {net}")
+    for net, length in intruders.most_common(10):
+        print(f"trunk_tracks: {net} {length:.2f} um on another trunk's track or a free track")
+    faults = len(missing) + len(intruders)
+
 if not any(record["spans"] for record in figures.values()):
     sys.exit(f"trunk_tracks: no span in {args.def_file}")
 for group, record in figures.items():
@@ -132,3 +218,5 @@ for group, record in figures.items():
 total_free = sum(1 for role, _ in plan.values() if role == "free") * 8 * args.lane_width
 print(f"trunk_tracks: M6 over the lanes on free tracks: spans {free_use['spans']:.0f} um, "
       f"other nets {free_use['other nets']:.0f} um, of {total_free:.0f} um of free track")
+if faults:
+    sys.exit(f"trunk_tracks: {faults} faults against the fixed spans")

@@ -90,20 +90,43 @@ proc broadcast_tree {net} {
 }
 
 # A cell in the row of its trunk's height, in one of four columns of the
-# channel, snapped to the site and given the row's orientation. A cell off its site or in a row of the other
-# orientation counts as unplaced, and the legalizer would move it far.
-proc trunk_cell_at {name master channel track shift input} {
+# channel, snapped to the site and given the row's orientation. A cell off
+# its site or in a row of the other orientation counts as unplaced, and the
+# legalizer would move it far. Within its column the cell is shifted so that
+# its A pin lies midway between two of the channel's M5 straps, where the
+# pin's via stack has a free M5 track (design review R20). A west chain's
+# cell will be mirrored, which puts A at its east end.
+proc trunk_cell_at {name master channel track west input} {
     global db block trunk_columns channel_x kit_row_height kit_site_width
-    global row_origin site_origin trunk_height row_orient
+    global row_origin site_origin trunk_height row_orient trunk_a_offset channel_gaps
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     set column [lindex $trunk_columns [expr {$track % [llength $trunk_columns]}]]
-    set x [expr {$channel_x($channel) + $column + $shift}]
-    set x [expr {$site_origin + round(($x - $site_origin) / $kit_site_width) * $kit_site_width}]
+    set offset [lindex $trunk_a_offset $west]
+    set pin_x [expr {$channel_x($channel) + $column + $offset}]
     set row [expr {int(floor(($trunk_height($track) - $row_origin) / $kit_row_height))}]
     set y [expr {$row_origin + $row * $kit_row_height}]
+    set gaps {}
+    foreach gap $channel_gaps($channel) {
+        lappend gaps [list [expr {abs($gap - $pin_x)}] $gap]
+    }
+    set x ""
+    foreach pair [lsort -real -index 0 $gaps] {
+        lassign $pair distance gap
+        if {$distance > 1.5} break
+        set left [expr {$site_origin + round(($gap - $offset - $site_origin) / $kit_site_width) * $kit_site_width}]
+        if {![row_taken $row $left [expr {$left + $::trunk_width}]]} {
+            set x $left
+            break
+        }
+    }
+    if {$x eq ""} {
+        error "crossbar_trunks: no free place for $name in channel $channel, row $row"
+    }
+    lappend ::row_busy($row) [list $x [expr {$x + $::trunk_width}]]
     $inst setOrient $row_orient($row)
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIRM
+    set ::trunk_target($name) [list $x $y]
     [$inst findITerm A] connect $input
     set output [odb::dbNet_create $block ${name}_out]
     [$inst findITerm Y] connect $output
@@ -113,6 +136,68 @@ proc trunk_cell_at {name master channel track shift input} {
 foreach row [$block getRows] {
     set index [expr {round(([ord::dbu_to_microns [lindex [$row getOrigin] 1]] - $row_origin) / $kit_row_height)}]
     set row_orient($index) [$row getOrient]
+}
+
+# A pin's centre from the cell's west edge, as placed and mirrored
+set trunk_master [$db findMaster $trunk_cell]
+set a_box [[lindex [[$trunk_master findMTerm A] getMPins] 0] getBBox]
+set a_centre [ord::dbu_to_microns [expr {([$a_box xMin] + [$a_box xMax]) / 2}]]
+set trunk_width [ord::dbu_to_microns [$trunk_master getWidth]]
+set trunk_a_offset [list $a_centre [expr {$trunk_width - $a_centre}]]
+
+# Cells already in the channels' rows over the lane row, such as the taps
+proc row_taken {row left right} {
+    global row_busy
+    if {![info exists row_busy($row)]} {
+        return 0
+    }
+    foreach span $row_busy($row) {
+        lassign $span busy_left busy_right
+        if {$left < $busy_right - 1e-6 && $right > $busy_left + 1e-6} {
+            return 1
+        }
+    }
+    return 0
+}
+
+array unset row_busy
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    set bottom [ord::dbu_to_microns [$box yMin]]
+    if {$bottom < $trunk_bottom - 1.0 || $bottom > $trunk_top + 1.0} continue
+    set row [expr {int(round(($bottom - $row_origin) / $kit_row_height))}]
+    set top_row [expr {int(round(([ord::dbu_to_microns [$box yMax]] - $row_origin) / $kit_row_height)) - 1}]
+    for {} {$row <= $top_row} {incr row} {
+        lappend row_busy($row) [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+    }
+}
+
+# Midpoints between the M5 straps that cross each channel's lane row
+set lane_low  [$lane_box yMin]
+set lane_high [$lane_box yMax]
+for {set channel 0} {$channel < 7} {incr channel} {
+    set straps {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+                if {[$box yMin] > $lane_low || [$box yMax] < $lane_high} continue
+                set centre [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                if {abs($centre - $channel_x($channel)) < 4.5} {
+                    lappend straps $centre
+                }
+            }
+        }
+    }
+    set straps [lsort -real -unique $straps]
+    if {[llength $straps] < 2} {
+        error "crossbar_trunks: channel $channel has [llength $straps] M5 straps over the lane row"
+    }
+    set channel_gaps($channel) {}
+    foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+        lappend channel_gaps($channel) [expr {($left + $right) / 2.0}]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -197,8 +282,65 @@ puts [format "crossbar_trunks: %d trunks on the band's tracks, %d supply wires, 
 # ----------------------------------------------------------------------------
 # Trunks
 # ----------------------------------------------------------------------------
+# Tap buffers
+# ----------------------------------------------------------------------------
+# With the spans dont-touch, repair can pad a short hop only behind the
+# select cells, which several sources share, so that the padding delays the
+# long hops too (design review R22). Each tap of a hop that repair padded
+# at its taps in release 1.1 (run record R14's stage table: tap buffers on
+# the hop's worst path) gets a buffer of its own at the foot of its drop,
+# where repair can pad that source alone.
+set tap_cell BUFx2_ASAP7_75t_L
+set tap_padded {
+    {0 1} {0 2} {0 3} {0 4} {0 5}
+    {1 2} {1 3} {1 4} {1 5} {1 6}
+    {2 1} {2 3} {2 4} {2 5} {2 6}
+    {3 4} {3 5} {3 6} {3 7}
+    {4 0} {4 2} {4 3} {4 5} {4 6}
+    {5 1} {5 2} {5 3} {5 4} {5 6}
+    {6 3} {6 4} {6 5} {6 7}
+    {7 1} {7 2} {7 3} {7 4} {7 5} {7 6}
+}
+set tap_buffers {}
+
+proc tap_buffer {name victim input sinks} {
+    global db block tap_cell tap_buffers
+    set inst [odb::dbInst_create $block [$db findMaster $tap_cell] $name]
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    set count [llength $sinks]
+    set x [ord::dbu_to_microns [expr {$x / $count}]]
+    set y [ord::dbu_to_microns [expr {$y / $count}]]
+    set row [expr {int(round(($y - $::row_origin) / $::kit_row_height))}]
+    $inst setOrient $::row_orient($row)
+    $inst setLocation [ord::microns_to_dbu [expr {$::site_origin + round(($x - $::site_origin) / $::kit_site_width) * $::kit_site_width}]] \
+        [ord::microns_to_dbu [expr {$::row_origin + $row * $::kit_row_height}]]
+    $inst setPlacementStatus PLACED
+    set region [$block findRegion select_bank_$victim]
+    if {$region ne "NULL"} {
+        $region addInst $inst
+    }
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_out]
+    [$inst findITerm Y] connect $output
+    foreach sink $sinks {
+        $sink connect $output
+    }
+    lappend tap_buffers $name
+}
+
+# ----------------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------------
 set removed 0
 set trunk_repeaters {}
+set trunk_west {}
+set trunk_span_height [dict create]
 set trunk_roots {}
 set trunk_nets {}
 for {set source 0} {$source < 8} {incr source} {
@@ -255,11 +397,21 @@ for {set source 0} {$source < 8} {incr source} {
             if {![llength $reach]} continue
             set last [expr {$direction eq "east" ? [tcl::mathfunc::max {*}$reach] : [tcl::mathfunc::min {*}$reach]}]
             set net $root
+            set west [expr {$direction eq "west"}]
             for {set channel $first} {$step > 0 ? $channel <= $last : $channel >= $last} {incr channel $step} {
-                set net [trunk_cell_at xbar_trunk_${source}_${bit}_$channel $trunk_cell $channel $track 0.0 $net]
-                lappend trunk_repeaters xbar_trunk_${source}_${bit}_$channel
+                set name xbar_trunk_${source}_${bit}_$channel
+                set net [trunk_cell_at $name $trunk_cell $channel $track $west $net]
+                lappend trunk_repeaters $name
                 lappend trunk_nets [$net getName]
-                if {[dict exists $feeds $channel]} {
+                if {$west} {
+                    lappend trunk_west $name
+                }
+                dict set trunk_span_height [$net getName] $trunk_height($track)
+                if {![dict exists $feeds $channel]} continue
+                set victim [expr {$direction eq "east" ? $channel + 1 : $channel}]
+                if {[lsearch -exact $tap_padded [list $source $victim]] >= 0} {
+                    tap_buffer xbar_tap_${source}_${bit}_$victim $victim $net [dict get $feeds $channel]
+                } else {
                     foreach sink [dict get $feeds $channel] {
                         $sink connect $net
                     }
@@ -269,14 +421,63 @@ for {set source 0} {$source < 8} {incr source} {
     }
 }
 puts "crossbar_trunks: [llength $trunk_repeaters] $trunk_cell repeaters on $trunk_count tracks in place of $removed strip buffers"
+puts "crossbar_trunks: [llength $tap_buffers] $tap_cell tap buffers on [llength $tap_padded] hops"
 
 global_connect
 detailed_placement {*}[hook_options legalize]
 
-# The repeaters and the roots stay as they are. Repair may buffer a span's
-# taps off it, which took the hops from -240 to -110 ps on global routes.
+# Repeaters are placed on free sites, so the legalizer must leave them
+set moved 0
 foreach name $trunk_repeaters {
-    [$block findInst $name] setPlacementStatus FIRM
+    lassign $trunk_target($name) x y
+    set box [[$block findInst $name] getBBox]
+    if {abs([ord::dbu_to_microns [$box xMin]] - $x) > 0.001 || abs([ord::dbu_to_microns [$box yMin]] - $y) > 0.001} {
+        incr moved
+    }
 }
+if {$moved} {
+    error "crossbar_trunks: the legalizer moved $moved repeaters off their places"
+}
+
+# ----------------------------------------------------------------------------
+# West chains mirrored
+# ----------------------------------------------------------------------------
+# A west chain's span enters from the east, so with the row's orientation it
+# would pass over Y to reach A on the same track and short the two spans
+# (design review R18). Mirrored in place, the cell has A at its east end.
+foreach name $trunk_west {
+    set inst [$block findInst $name]
+    set before [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setOrient [expr {[$inst getOrient] eq "R0" ? "MY" : "R180"}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    if {[list [[$inst getBBox] xMin] [[$inst getBBox] yMin]] ne $before} {
+        error "crossbar_trunks: $name moved when mirrored"
+    }
+}
+
+# How many A pins lie under a channel M5 strap after legalization
+set covered 0
+foreach name $trunk_repeaters {
+    set box [[[$block findInst $name] findITerm A] getBBox]
+    set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set channel [lindex [split $name _] end]
+    set near 1.0
+    foreach gap $channel_gaps($channel) {
+        set near [expr {min($near, abs($gap - $pin_x))}]
+    }
+    if {$near > 0.27 - 0.06 - 0.024} {
+        incr covered
+    }
+}
+puts "crossbar_trunks: [llength $trunk_west] west repeaters mirrored, $covered of [llength $trunk_repeaters] A pins under a channel M5 strap"
+
+# The repeaters (FIRM from the start), the roots and the spans stay as they
+# are through every repair, so that no buffer splits a span and no repeater
+# is resized under its fixed route. The tap buffers stay free for sizing and
+# padding.
 set_dont_touch [get_cells $trunk_repeaters]
 set_dont_touch [get_nets $trunk_roots]
+set_dont_touch [get_nets $trunk_nets]

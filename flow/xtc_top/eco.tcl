@@ -36,18 +36,12 @@ report_top_stage eco_start
 source flow/xtc_top/root_buffers.tcl
 
 # ============================================================================
-# Crossbar trunks free for sizing
+# SLVT for the hop's last cells
 # ============================================================================
-# On extracted wires the hops still missed by up to 50 ps, each channel's
-# repeater also carrying its taps. The repeaters may now be sized, and
-# repair may put the taps behind buffers of their own. It may take SLVT here
-# for the hop's select banks and buffers, the only paths that still miss.
-# The top's SLVT share stays far under the limit.
-set trunk_repeaters [get_cells xbar_trunk_*]
-unset_dont_touch $trunk_repeaters
-foreach cell $trunk_repeaters {
-    [sta::sta_to_db_inst $cell] setPlacementStatus PLACED
-}
+# The trunk repeaters and the spans stay dont-touch and FIRM under their
+# fixed routes. Repair may take SLVT here for the select banks and the tap
+# buffers, the only cells of the hop that it may change. The top's SLVT
+# share stays far under the limit.
 foreach cell [get_lib_cells *_ASAP7_75t_SL] {
     set name [get_name $cell]
     if {![regexp {x1p|xp|^DFFHQx4|^DFFLQ} $name]} {

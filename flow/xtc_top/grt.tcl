@@ -28,6 +28,41 @@ allow_hold_cells
 source flow/xtc_top/crossbar_trunks.tcl
 
 # ============================================================================
+# Fixed spans and free tracks
+# ============================================================================
+# Every span is written as a fixed M6 route on its track (trunk_spans.tcl).
+# The global router then counts the spans as blockages and leaves their nets
+# to the detailed router, which joins the repeaters' pins and the taps to
+# the fixed wire and keeps it as it is (run record R15). No other net needs
+# the band's rows, so the free tracks over the lanes are blocked for both
+# routers, once the other nets' demand there is shown to fit the spare
+# tracks.
+source flow/xtc_top/trunk_spans.tcl
+set row_demand [trunk_band_row_demand [concat $trunk_nets $trunk_roots]]
+set spare_tracks [llength [trunk_band_role spare]]
+if {$row_demand > $spare_tracks} {
+    error "grt: $row_demand other nets cross a lane within the row, with $spare_tracks spare tracks"
+}
+trunk_band_block_free {long middle}
+
+# The router's own check of the fixed shapes, before any routing: only the
+# opens of the unrouted nets and the spans' islands may stand
+set span_check [file join $reports spans_check.rpt]
+detailed_route -check_only -output_drc $span_check
+set span_faults [dict create]
+set report [open $span_check]
+while {[gets $report line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> kind] && $kind ni {Open Island}} {
+        dict incr span_faults $kind
+    }
+}
+close $report
+if {[dict size $span_faults]} {
+    error "grt: the router finds faults at the fixed spans before routing: $span_faults"
+}
+puts "grt: the router's check of the fixed spans finds no fault but opens and islands"
+
+# ============================================================================
 # Global route
 # ============================================================================
 # Signals route on M2 to M7, M1 only reaching the cells' pins. Clocks stay

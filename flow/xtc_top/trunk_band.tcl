@@ -58,6 +58,30 @@ proc trunk_band_shields {} {
     return $shields
 }
 
+# y of every track of a role
+proc trunk_band_role {wanted} {
+    set heights {}
+    foreach row [trunk_band_rows] {
+        lassign $row y role
+        if {$role eq $wanted} {
+            lappend heights $y
+        }
+    }
+    return $heights
+}
+
+# y and net of every 0.288 um strap across the band
+proc trunk_band_straps {} {
+    set straps {}
+    foreach row [trunk_band_rows] {
+        lassign $row y role net
+        if {$role eq "strap"} {
+            lappend straps $y $net
+        }
+    }
+    return $straps
+}
+
 # y of each trunk of a band, by slot
 proc trunk_band_trunks {band} {
     set heights {}
@@ -83,6 +107,57 @@ proc trunk_band_free {{bands {long middle}}} {
         }
     }
     return $free
+}
+
+# Other nets' demand for horizontal tracks over the lane row: a net whose
+# pins all lie within the row's height and on both sides of a lane must
+# cross that lane on M6, the row's only horizontal layer over the lanes.
+# Returns the largest count over any lane; the trunks' nets are left out.
+proc trunk_band_row_demand {skip_nets} {
+    set block [ord::get_db_block]
+    set lanes {}
+    foreach inst [$block getInsts] {
+        if {[string match u_lane* [$inst getName]] && [[$inst getMaster] isBlock]} {
+            lappend lanes [$inst getBBox]
+        }
+    }
+    set row_low  [[lindex $lanes 0] yMin]
+    set row_high [[lindex $lanes 0] yMax]
+    set skip [dict create]
+    foreach name $skip_nets {
+        dict set skip $name 1
+    }
+    set demand {}
+    foreach box $lanes {
+        lappend demand 0
+    }
+    set crossing {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $skip [$net getName]]} continue
+        set x_low {}
+        set inside 1
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            if {[$box yMin] < $row_low || [$box yMax] > $row_high} {
+                set inside 0
+                break
+            }
+            lappend x_low [$box xMin] [$box xMax]
+        }
+        if {!$inside || [llength $x_low] < 4 || [llength [$net getBTerms]]} continue
+        set left  [tcl::mathfunc::min {*}$x_low]
+        set right [tcl::mathfunc::max {*}$x_low]
+        set index 0
+        foreach box $lanes {
+            if {$left < [$box xMin] && $right > [$box xMax]} {
+                lset demand $index [expr {[lindex $demand $index] + 1}]
+                lappend crossing [$net getName]
+            }
+            incr index
+        }
+    }
+    puts "trunk_band: other nets crossing the lane row over each lane: $demand [lrange [lsort -unique $crossing] 0 9]"
+    return [tcl::mathfunc::max {*}$demand]
 }
 
 # The free tracks of the bands named stay free over the lanes, where the

@@ -23,7 +23,7 @@ SRAM_LIB       := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 
 TOP_VIEWER      = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: trunk-band top-synth top-floorplan top-place top-early top-cts top-route top-final top-ir top-signoff top-congestion
+.PHONY: trunk-band top-span-trial top-synth top-floorplan top-place top-early top-cts top-route top-final top-ir top-signoff top-congestion
 
 # Every stage of this level runs on its own thread count and reads the same
 # views, so the settings go to each of its files.
@@ -118,12 +118,30 @@ top-cts: $(TOP_BUILD)/cts.odb
 # Global route and repair
 # ----------------------------------------------------------------------------
 $(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.odb $(TOP_LATER) flow/xtc_top/grt.tcl flow/xtc_top/crossbar_trunks.tcl \
-                        flow/xtc_top/trunk_band.tcl flow/xtc_top/trunk_band.tsv FORCE
+                        flow/xtc_top/trunk_spans.tcl flow/xtc_top/trunk_band.tcl flow/xtc_top/trunk_band.tsv FORCE
 	@$(STAMP)
 
 $(TOP_BUILD)/grt.odb $(TOP_BUILD)/grt.def &: $(TOP_BUILD)/grt.stamp
 	$(call layout,flow/xtc_top/grt.tcl,$(TOP_BUILD)/logs/grt.log)
 	@grep -E "^grt: |GRT-0096|overflow" $(TOP_BUILD)/logs/grt.log | tail -40
+
+# The routers' handling of fixed spans, on the tree's database: FIXED or
+# ROUTED spans, free tracks blocked (1) or open (0), global and detailed
+# route without repair (run record R15)
+SPAN_TRIAL_TYPE  ?= FIXED
+SPAN_TRIAL_BLOCK ?= 1
+SPAN_TRIAL_NAME   = span_trial_$(SPAN_TRIAL_TYPE)_$(SPAN_TRIAL_BLOCK)
+top-span-trial: THREADS := $(TOP_THREADS)
+top-span-trial: PNR_HOOKS := $(TOP_LATER_HOOKS)
+top-span-trial: export TOP_BUILD := $(TOP_BUILD)
+top-span-trial: export LANE_LEF := $(LANE_LEF)
+top-span-trial: export LANE_LIB := $(LANE_LIB)
+top-span-trial: export TOP_NETLIST := $(TOP_BUILD)/synth.v
+top-span-trial: export SPAN_TRIAL_DIR = $(TOP_BUILD)/$(SPAN_TRIAL_NAME)
+top-span-trial: export SPAN_WIRE_TYPE = $(SPAN_TRIAL_TYPE)
+top-span-trial: export SPAN_TRIAL_BLOCK := $(SPAN_TRIAL_BLOCK)
+top-span-trial: $(TOP_BUILD)/cts.odb
+	$(call layout,flow/xtc_top/span_trial.tcl,$(TOP_BUILD)/logs/$(SPAN_TRIAL_NAME).log)
 
 # Demand over the top from the route guides, with the tracks' pitches
 top-congestion: $(TOP_BUILD)/grt.odb flow/common/congestion_map.py
