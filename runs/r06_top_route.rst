@@ -22,9 +22,9 @@ so that scan_clk passes them in shift mode too. Each lane clock gets one buffer 
 
 Two faults of the first tries were mended in the flow:
 
-- On a legal placement laypnr's default legalizer moves the kept port buffers as well: one new cell
-  pushed about 3,700 of them up to 60 um (+28% wire length), and ``lane7_clk`` reached its lane pin
-  170 ps after the port. The top's later stages use the diamond legalizer
+- On a legal placement the layout tool's default legalizer moves the kept port buffers as well: one
+  new cell pushed about 3,700 of them up to 60 um (+28% wire length), and ``lane7_clk`` reached its
+  lane pin 170 ps after the port. The top's later stages use the diamond legalizer
   (``tools/xtc_top_hooks.tcl``) and hold the port buffers where placement put them. Without the
   latter, the legalizer after repair still moved 3,600 of them into the lane channels, and 162
   detector outputs broke their slew limit at sign-off.
@@ -53,7 +53,7 @@ and M7 made it worse (-334 ps), as did splitting the taps from the trunks (-129 
 then crowded). The layout that closed puts one SLVT repeater per bit in each lane channel that the
 bit passes (5,355 in all), with each bank tapped from the first channel that its bit reaches. Its
 wires climb to M6 inside the channels and run over the lanes. The detailed route then ended with
-0 violations in 83 s. On global routes laypnr also cures the noise of wires over hardened blocks,
+0 violations in 83 s. On global routes the layout tool also cures the noise of wires over hardened blocks,
 4. Results
 ==========
 

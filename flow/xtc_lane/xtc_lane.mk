@@ -9,7 +9,7 @@ LANE_KIT       := flow/common/kit.tcl
 LANE_THREADS   := 4
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-place-views \
-        lane-congestion lane-signoff lane-eqcheck lane-checks lane-floorplan-check lane-ci
+        lane-congestion lane-signoff lane-equivalence lane-checks lane-floorplan-check lane-ci
 
 # Every lane stage runs on four threads, whatever the caller asks, so that
 # its results repeat exactly.
@@ -221,8 +221,8 @@ $(LANE_BUILD)/place_no_scan_out.v: export NETLIST_DB = place
 $(LANE_BUILD)/place_no_scan_out.v: $(LANE_BUILD)/place.odb flow/xtc_lane/netlist.tcl
 	$(call layout,flow/xtc_lane/netlist.tcl,$(LANE_BUILD)/logs/netlist.log)
 
-lane-eqcheck: $(LANE_BUILD)/place_no_scan_out.v
-	$(EQ) $(LANE_BUILD)/eqcheck xtc_lane $< $(LANE_BUILD)/synth_stages \
+lane-equivalence: $(LANE_BUILD)/place_no_scan_out.v
+	$(EQ) $(LANE_BUILD)/equivalence xtc_lane $< $(LANE_BUILD)/synth_stages \
 	    scan_out "core_clk lane_clk scan_clk" "scan_en=0" $(LANE_RTL)
 
 # ----------------------------------------------------------------------------
@@ -242,4 +242,4 @@ lane-checks: lane-checks-func lane-checks-shift
 lane-floorplan-check: $(LANE_BUILD)/place.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --flow flow/xtc_lane --report $(LANE_BUILD)/reports/floorplan_check.txt
 
-lane-ci: lane-checks lane-floorplan-check lane-eqcheck lane-place-views
+lane-ci: lane-checks lane-floorplan-check lane-equivalence lane-place-views

@@ -77,7 +77,7 @@ set hand_placed {}
 # Port buffers
 # ----------------------------------------------------------------------------
 # Placement left every port's buffer under its pin (the clock ports get
-# theirs below). After repair, laypnr's
+# theirs below). After repair, the layout tool's
 # legalizer moved about 3,600 of them "nearer to their ports" into the lane
 # channels, up to 45 um from their pins, which broke the slew limit of 162
 # detector outputs. They stand where placement put them from here on.
