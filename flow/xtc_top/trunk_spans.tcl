@@ -180,16 +180,28 @@ foreach span $spans {
 # ----------------------------------------------------------------------------
 # A chain ends at its last tap, so some trunk tracks run empty over the far
 # lanes. Those stretches are blocked for both routers, 0.1 um clear of the
-# spans' ends, and so is no trunk's track over its own lane, which its root
-# takes from the lane's pin to the first repeaters.
+# spans' ends on the track and on the tracks beside it (the corner and
+# end-of-line rules), and so is no trunk's track over its own lane, which
+# its root takes from the lane's pin to the first repeaters.
 set span_clear [ord::microns_to_dbu 0.1]
 set covered [dict create]
 set track_source [dict create]
+set near_ends [dict create]
 foreach span $spans {
     lassign $span name y x_low x_high
     regexp {^xbar_trunk_([0-9]+)_} $name -> source
     dict lappend covered $y [list [expr {$x_low - $span_half - $span_clear}] [expr {$x_high + $span_half + $span_clear}]]
     dict set track_source $y $source
+    foreach side [list [expr {$y - $span_pitch}] [expr {$y + $span_pitch}]] {
+        foreach end [list $x_low $x_high] {
+            dict lappend near_ends $side [list [expr {$end - $span_half - $span_clear}] [expr {$end + $span_half + $span_clear}]]
+        }
+    }
+}
+dict for {y pieces} $near_ends {
+    if {[dict exists $covered $y]} {
+        dict set covered $y [concat [dict get $covered $y] $pieces]
+    }
 }
 set idle_blocks 0
 dict for {y pieces} $covered {
