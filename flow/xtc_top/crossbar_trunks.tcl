@@ -284,13 +284,17 @@ puts [format "crossbar_trunks: %d trunks on the band's tracks, %d supply wires, 
 # ----------------------------------------------------------------------------
 # Tap buffers
 # ----------------------------------------------------------------------------
-# With the spans dont-touch, repair can pad a short hop only behind the
-# select cells, which several sources share, so that the padding delays the
-# long hops too (design review R22). Each tap of a hop that repair padded
-# at its taps in release 1.1 (run record R14's stage table: tap buffers on
-# the hop's worst path) gets a buffer of its own at the foot of its drop,
-# where repair can pad that source alone.
-set tap_cell BUFx2_ASAP7_75t_L
+# Every tap gets a buffer of its own at the foot of its drop, and the buffers
+# stay as placed and sized, so that the span nets hold only cells that no
+# repair changes. A repair that resized a select cell on a span net took
+# that net's fixed route away with its wires (578 of 5,064 spans at the
+# global route's repair, run record R17). Repair pads and sizes behind the
+# buffer, where a short hop's padding delays that source alone (design
+# review R22). The taps of the hops that release 1.1 padded at their taps
+# (R14's stage table) get a small LVT buffer; those of the other hops, where
+# setup binds, a faster SLVT one.
+set tap_cell_padded BUFx2_ASAP7_75t_L
+set tap_cell_fast   BUFx4f_ASAP7_75t_SL
 set tap_padded {
     {0 1} {0 2} {0 3} {0 4} {0 5}
     {1 2} {1 3} {1 4} {1 5} {1 6}
@@ -303,9 +307,11 @@ set tap_padded {
 }
 set tap_buffers {}
 
-proc tap_buffer {name victim input sinks} {
-    global db block tap_cell tap_buffers
-    set inst [odb::dbInst_create $block [$db findMaster $tap_cell] $name]
+# A buffer joins no bank's region: with 5,064 of them the banks' regions
+# were 1,434 sites short.
+proc tap_buffer {name master victim input sinks} {
+    global db block tap_buffers
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     set x 0
     set y 0
     foreach sink $sinks {
@@ -321,10 +327,6 @@ proc tap_buffer {name victim input sinks} {
     $inst setLocation [ord::microns_to_dbu [expr {$::site_origin + round(($x - $::site_origin) / $::kit_site_width) * $::kit_site_width}]] \
         [ord::microns_to_dbu [expr {$::row_origin + $row * $::kit_row_height}]]
     $inst setPlacementStatus PLACED
-    set region [$block findRegion select_bank_$victim]
-    if {$region ne "NULL"} {
-        $region addInst $inst
-    }
     [$inst findITerm A] connect $input
     set output [odb::dbNet_create $block ${name}_out]
     [$inst findITerm Y] connect $output
@@ -409,19 +411,14 @@ for {set source 0} {$source < 8} {incr source} {
                 dict set trunk_span_height [$net getName] $trunk_height($track)
                 if {![dict exists $feeds $channel]} continue
                 set victim [expr {$direction eq "east" ? $channel + 1 : $channel}]
-                if {[lsearch -exact $tap_padded [list $source $victim]] >= 0} {
-                    tap_buffer xbar_tap_${source}_${bit}_$victim $victim $net [dict get $feeds $channel]
-                } else {
-                    foreach sink [dict get $feeds $channel] {
-                        $sink connect $net
-                    }
-                }
+                set master [expr {[lsearch -exact $tap_padded [list $source $victim]] >= 0 ? $tap_cell_padded : $tap_cell_fast}]
+                tap_buffer xbar_tap_${source}_${bit}_$victim $master $victim $net [dict get $feeds $channel]
             }
         }
     }
 }
 puts "crossbar_trunks: [llength $trunk_repeaters] $trunk_cell repeaters on $trunk_count tracks in place of $removed strip buffers"
-puts "crossbar_trunks: [llength $tap_buffers] $tap_cell tap buffers on [llength $tap_padded] hops"
+puts "crossbar_trunks: [llength $tap_buffers] tap buffers, $tap_cell_padded on the [llength $tap_padded] hops padded in R14, $tap_cell_fast on the others"
 
 global_connect
 detailed_placement {*}[hook_options legalize]
@@ -474,10 +471,13 @@ foreach name $trunk_repeaters {
 }
 puts "crossbar_trunks: [llength $trunk_west] west repeaters mirrored, $covered of [llength $trunk_repeaters] A pins under a channel M5 strap"
 
-# The repeaters (FIRM from the start), the roots and the spans stay as they
-# are through every repair, so that no buffer splits a span and no repeater
-# is resized under its fixed route. The tap buffers stay free for sizing and
-# padding.
+# The repeaters (FIRM from the start), the tap buffers, the roots and the
+# spans stay as they are through every repair, so that no buffer splits a
+# span and no cell on a span is resized or moved under its fixed route.
+foreach name $tap_buffers {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+set_dont_touch [get_cells $tap_buffers]
 set_dont_touch [get_cells $trunk_repeaters]
 set_dont_touch [get_nets $trunk_roots]
 set_dont_touch [get_nets $trunk_nets]

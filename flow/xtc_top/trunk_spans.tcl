@@ -4,7 +4,8 @@
 # Sourced by grt.tcl after crossbar_trunks.tcl, whose trunk_nets,
 # trunk_west and trunk_span_height it reads. Each span is one straight M6
 # segment on its trunk's planned track, from the driving repeater's Y pin to
-# the next repeater's A pin, or for a chain's last span to its farthest tap.
+# the next repeater's A pin, or for a chain's last span to its farthest tap
+# and at least 0.5 um.
 # The routers make the pin access and the taps' drops, joined to the
 # segment, and keep the segment as it is.
 if {![info exists span_wire_type]} {
@@ -59,7 +60,8 @@ foreach name $trunk_nets {
         set box [$receiver getBBox]
         set end [expr {$west ? [$box xMin] - $span_reach : [$box xMax] + $span_reach}]
     } elseif {[llength $loads]} {
-        set end $start
+        set least [ord::microns_to_dbu 0.5]
+        set end [expr {$west ? $start - $least : $start + $least}]
         foreach load $loads {
             set x [span_centre [$load getBBox]]
             set end [expr {$west ? min($end, $x) : max($end, $x)}]

@@ -21,6 +21,14 @@ LANE_GDS       ?= $(BUILD)/xtc_lane/final.gds
 SRAM_LEF       := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
 SRAM_LIB       := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 
+# Every routed stage keeps each span's fixed route and no other net on the
+# band's trunk or free tracks over the lanes (run records R15, R17)
+define trunk_tracks
+$(PYTHON) scripts/trunk_tracks.py $(TOP_BUILD)/$(1).def --band flow/xtc_top/trunk_band.tsv \
+    --spans $(TOP_BUILD)/reports/trunk_spans.tsv > $(TOP_BUILD)/reports/$(1)_tracks.txt \
+    || { cat $(TOP_BUILD)/reports/$(1)_tracks.txt; exit 1; }
+endef
+
 TOP_VIEWER      = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 .PHONY: trunk-band top-span-trial top-synth top-floorplan top-place top-early top-cts top-route top-final top-ir top-signoff top-congestion
@@ -123,6 +131,7 @@ $(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.odb $(TOP_LATER) flow/xtc_top/grt.tcl f
 
 $(TOP_BUILD)/grt.odb $(TOP_BUILD)/grt.def &: $(TOP_BUILD)/grt.stamp
 	$(call layout,flow/xtc_top/grt.tcl,$(TOP_BUILD)/logs/grt.log)
+	$(call trunk_tracks,grt)
 	@grep -E "^grt: |GRT-0096|overflow" $(TOP_BUILD)/logs/grt.log | tail -40
 
 # The routers' handling of fixed spans, on the tree's database: FIXED or
@@ -158,6 +167,7 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.odb $(TOP_SCRIPTS) $(TOP_LATER_HOOKS)
 
 $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.def &: $(TOP_BUILD)/route.stamp
 	$(call layout,flow/xtc_top/route.tcl,$(TOP_BUILD)/logs/route.log)
+	$(call trunk_tracks,route)
 	@grep -E "DRT-0199|violations" $(TOP_BUILD)/logs/route.log | tail -3
 
 top-route: $(TOP_BUILD)/route.odb
@@ -175,6 +185,7 @@ $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb $(TOP_LATER) flow/xtc_top/eco.tcl
 
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def &: $(TOP_BUILD)/eco.stamp
 	$(call layout,flow/xtc_top/eco.tcl,$(TOP_BUILD)/logs/eco.log)
+	$(call trunk_tracks,eco)
 	@grep -E "^eco_start: (SS|FF).*WNS|DRT-0199" $(TOP_BUILD)/logs/eco.log | tail -3
 
 # ----------------------------------------------------------------------------
@@ -197,6 +208,7 @@ $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb $(TOP_LATER) flow/x
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: export FINAL_FROM = $(TOP_FINAL_FROM)
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/final.stamp
 	$(call layout,flow/xtc_top/final.tcl,$(TOP_BUILD)/logs/final.log)
+	$(call trunk_tracks,final)
 	@grep -E "^final: " $(TOP_BUILD)/logs/final.log
 
 # The lane's GDS is read as it stands, like its views, and never rebuilt from
