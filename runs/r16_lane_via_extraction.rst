@@ -91,3 +91,20 @@ track 1658, 0.064 um from trunk slot 168. The lane's drop above is therefore jud
 The top was not built on these views. Flat timing, ``check-clocks``, ``check-capture-table`` and
 the top's other own checks were not run, and ``doc/capture_table.rst`` was not made again, since
 it comes from the top's run.
+
+5. Feed list and sign-off again
+===============================
+
+Commit 8da8a8f has the top's grid place the band's three 0.288 um straps from the plan, so the
+top's floorplan and the lane's abstract of 72b9bfa agree, and ``make lane-feeds`` made the feed
+list again (commit 0c4342b): VDD is fed at 1,760 and VSS at 1,776 crossings. The lane's
+whole run with ``--record`` on the same layout and that list (commit 1925062, 28 minutes beside
+the top's build) ended::
+
+  PASS  ir           2 of 2 items passed
+        drop/VDD: 0.37843 % (at most 1), 2.65 mV at clkbuf_leaf_15__07113_ (30.402, 83.43)
+        drop/VSS: 0.40229 % (at most 1), 2.82 mV at clkbuf_leaf_15__07113_ (30.402, 83.7)
+  SIGNOFF PASS xtc_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The slack figures are those of section 3; the drop on VSS rose from 0.394% to 0.402% with the four
+fewer supply wires of the middle band. ``runs/signoff.csv`` came out unchanged.
