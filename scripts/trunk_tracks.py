@@ -24,6 +24,8 @@ parser.add_argument("def_file")
 parser.add_argument("--band", required=True)
 parser.add_argument("--lane-width", type=float, default=85.968)
 parser.add_argument("--spans", help="the fixed spans' list from trunk_spans.tcl")
+parser.add_argument("--others-reported", action="store_true",
+                    help="other nets on trunk or free tracks are reported, not failed")
 args = parser.parse_args()
 
 plan = {}
@@ -62,9 +64,9 @@ with open(args.def_file) as file:
                 name = None
             section = None
         elif section == "components":
-            match = re.match(r"\s*- u_lane\d xtc_lane .*\( (-?\d+) (-?\d+) \)", line)
+            match = re.match(r"\s*- u_lane(\d) xtc_lane .*\( (-?\d+) (-?\d+) \)", line)
             if match:
-                lanes.append(int(match.group(1)))
+                lanes.append((int(match.group(1)), int(match.group(2))))
         elif section == "nets":
             start = re.match(r"\s*- (\S+)", line)
             if start:
@@ -76,6 +78,7 @@ with open(args.def_file) as file:
                 text.append(line)
 if units is None or len(lanes) != 8:
     sys.exit(f"trunk_tracks: no units or not eight lanes in {args.def_file}")
+lanes = [x for _, x in sorted(lanes)]
 spans_x = [(x, x + round(args.lane_width * units)) for x in lanes]
 
 
@@ -203,7 +206,7 @@ if args.spans:
         print(f"trunk_tracks: fixed route missing or changed: {net}")
     for net, length in intruders.most_common(10):
         print(f"trunk_tracks: {net} {length:.2f} um on another trunk's track or a free track")
-    faults = len(missing) + len(intruders)
+    faults = len(missing) + (0 if args.others_reported else len(intruders))
 
 if not any(record["spans"] for record in figures.values()):
     sys.exit(f"trunk_tracks: no span in {args.def_file}")

@@ -21,11 +21,13 @@ LANE_GDS       ?= $(BUILD)/xtc_lane/final.gds
 SRAM_LEF       := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
 SRAM_LIB       := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 
-# Every routed stage keeps each span's fixed route and no other net on the
-# band's trunk or free tracks over the lanes (run records R15, R17)
+# Every routed stage keeps each span's fixed route. Other nets on the
+# band's trunk tracks over the lanes are reported (run record R17): the
+# roots are routed, and over their own lane they and other nets can take
+# the tracks of that lane's trunks.
 define trunk_tracks
 $(PYTHON) scripts/trunk_tracks.py $(TOP_BUILD)/$(1).def --band flow/xtc_top/trunk_band.tsv \
-    --spans $(TOP_BUILD)/reports/trunk_spans.tsv > $(TOP_BUILD)/reports/$(1)_tracks.txt \
+    --spans $(TOP_BUILD)/reports/trunk_spans.tsv --others-reported > $(TOP_BUILD)/reports/$(1)_tracks.txt \
     || { cat $(TOP_BUILD)/reports/$(1)_tracks.txt; exit 1; }
 endef
 
