@@ -33,9 +33,13 @@ foreach name $root_outputs {
     lappend split_nets $name
     set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction == output"]]]
     lassign [$driver getLocation] x y
+    # The repeater stays as it is under its fixed span; only its input moves
+    set repeater [get_cells -of_objects $worst_pin]
+    unset_dont_touch $repeater
     set buffer [insert_buffer -load_pins [list $worst_pin] -buffer_cell $split_cell \
         -location [list [expr {[ord::dbu_to_microns $x] + 1.08}] [ord::dbu_to_microns $y]] \
         -buffer_name xbar_split -net_name xbar_split]
+    set_dont_touch $repeater
     set db_buffer [sta::sta_to_db_inst $buffer]
     lappend split_nets [[[$db_buffer findITerm Y] getNet] getName]
     set input_net [[$db_buffer findITerm A] getNet]

@@ -200,14 +200,52 @@ foreach span $spans {
         }
     }
 }
+foreach height [trunk_band_role trunk] {
+    set y [ord::microns_to_dbu $height]
+    if {![dict exists $covered $y]} {
+        dict set covered $y {}
+        dict set track_source $y -1
+    }
+}
 dict for {y pieces} $near_ends {
     if {[dict exists $covered $y]} {
         dict set covered $y [concat [dict get $covered $y] $pieces]
     }
 }
+# The end lanes' roots run one way only, from the lane's pin to the first
+# repeater, so the rest of their tracks over the lane is blocked as well,
+# 1 um clear of the pin. A trunk without a span is blocked over every lane.
+proc root_pin_x {source y} {
+    global span_block trunk_span_height
+    foreach name [dict keys $trunk_span_height] {
+        if {[dict get $trunk_span_height $name] != [ord::dbu_to_microns $y]} continue
+        set repeater [$span_block findInst [regsub {_out$} $name {}]]
+        set root [[$repeater findITerm A] getNet]
+        foreach iterm [$root getITerms] {
+            if {[[$iterm getInst] getName] eq "u_lane$source"} {
+                return [span_centre [$iterm getBBox]]
+            }
+        }
+    }
+    return ""
+}
+
 set idle_blocks 0
 dict for {y pieces} $covered {
     set source [dict get $track_source $y]
+    if {$source == 0 || $source == 7} {
+        set pin_x [root_pin_x $source $y]
+        if {$pin_x ne ""} {
+            set box [[$span_block findInst u_lane$source] getBBox]
+            set margin [ord::microns_to_dbu 1.0]
+            if {$source == 0} {
+                lappend pieces [list [expr {$pin_x - $margin}] [$box xMax]]
+            } else {
+                lappend pieces [list [$box xMin] [expr {$pin_x + $margin}]]
+            }
+            set source -1
+        }
+    }
     for {set lane 0} {$lane < 8} {incr lane} {
         if {$lane == $source} continue
         set box [[$span_block findInst u_lane$lane] getBBox]
