@@ -138,6 +138,10 @@ def trunk_of(net, body):
     match = re.match(r"xbar_trunk_(\d+)_(.+)_\d+_out$", net)
     if match:
         return f"{match.group(1)}_{match.group(2)}"
+    # A root, or its part behind a root buffer, drives a chain's first repeater
+    first = re.search(r"\( xbar_trunk_(\d+)_(\S+)_\d+ A \)", body)
+    if first:
+        return f"{first.group(1)}_{first.group(2)}"
     root = re.search(r"\( u_lane(\d+) xb_(\S+) \)", body)
     if root:
         return f"{root.group(1)}_{re.sub(r'[^a-z0-9]+', '_', root.group(2))}"
