@@ -108,6 +108,9 @@ source flow/xtc_top/root_split.tcl
 # Hold padding on the lanes' scan inputs
 source flow/xtc_top/scan_hold.tcl
 
+# Slew on parasitics with the vias' resistance
+source flow/xtc_top/slew_fix.tcl
+
 set antenna_faults [check_antennas -report_file [file join $reports eco_antennas.rpt]]
 if {$antenna_faults} {
     error "eco: $antenna_faults antenna violations"

@@ -182,7 +182,7 @@ top-route: $(TOP_BUILD)/route.odb
 TOP_EXTRACTION := flow/common/extraction.tcl flow/common/rcx.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb $(TOP_LATER) flow/xtc_top/eco.tcl flow/xtc_top/root_buffers.tcl \
-                        flow/xtc_top/root_split.tcl flow/xtc_top/scan_hold.tcl $(TOP_EXTRACTION) FORCE
+                        flow/xtc_top/root_split.tcl flow/xtc_top/scan_hold.tcl flow/xtc_top/slew_fix.tcl $(TOP_EXTRACTION) FORCE
 	@$(STAMP)
 
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def &: $(TOP_BUILD)/eco.stamp
