@@ -1,16 +1,29 @@
 # ============================================================================
 # slew_fix.tcl : last slew repair on parasitics with via resistance
 # ============================================================================
-# Sourced at the end of eco.tcl. The routed repair extracts without the vias'
-# resistance and left 13 scan-enable pins at up to 339 ps against the 320 ps
-# limit in sign-off's extraction (run record R17). One repair_design round on
-# the flow's own extraction with the vias, with 5% of the limit in hand.
+# Sourced at the end of eco.tcl. Both modes hold scan_en by case analysis,
+# so the flow's timer gives its buffer tree no slew at all, while sign-off
+# checks slew there too: it found 13 scan-enable pins at up to 339 ps
+# against the 320 ps limit (run record R17, C3). For one repair_design round
+# on the extraction with the vias, scan_en is free, with 5% of the limit in
+# hand.
 extract_stage [file join $build_dir eco_slew.spef] $rcx_lefs
-report_check_types -max_slew -violators > [file join $reports eco_slew_before.txt]
 
 remove_fillers
 global_route -start_incremental
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+}
+set_mode func
+puts "slew_fix: with scan_en free"
+report_check_types -max_slew -violators
 repair_design -slew_margin 5
+foreach mode {func shift} {
+    set_mode $mode
+    set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports scan_en]
+}
+set_mode func
 detailed_placement {*}[hook_options legalize]
 check_placement -verbose
 global_route -end_incremental
@@ -20,5 +33,7 @@ check_placement -verbose
 detailed_route -output_drc [file join $reports eco_slew_drc.rpt] -verbose 1 {*}[hook_options detailed_route]
 
 extract_stage [file join $build_dir eco_slew_after.spef] $rcx_lefs
-report_check_types -max_slew -violators > [file join $reports eco_slew_after.txt]
-puts "slew_fix: pins over the slew limit before and after in [file join $reports eco_slew_before.txt] and eco_slew_after.txt"
+unset_case_analysis [get_ports scan_en]
+puts "slew_fix: after the repair, with scan_en free"
+report_check_types -max_slew -violators
+set_case_analysis 0 [get_ports scan_en]
