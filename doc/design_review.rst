@@ -300,3 +300,77 @@ with the vias' resistance that release 1.1 keeps.
      - The option is dropped; the repeaters stay non-inverting.
      - Closed, option not taken.
      - not applicable; the equivalence proof of the final netlist
+
+5 Review of the Release 1.2 Revision
+====================================
+
+Release 1.1 still missed the crossbar hop by 207.7 ps with the trunks' coupling doubled, because
+the detailed router routed the spans off their planned tracks. The revision for release 1.2 writes
+each span as a fixed route on its track. It was read for its failures before it was built, each
+shown with a failing case. Run record R15 gives the routers' trial of fixed spans, and run
+record R17 the layouts built with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 29 13 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - R18
+     - Lane 3, bit 0, running west. With the row's orientation every repeater has A at its west
+       end, so a west chain's incoming span must pass over Y to reach A on the same track, and
+       2,716 fixed spans would overlap the next one by 0.24 um or more.
+     - high
+     - After legalization every west-chain repeater is mirrored in place (MY in R0 rows, R180 in
+       MX rows). The span script refuses a span that overlaps or ends within 0.06 um of another
+       net's shape on its track.
+     - Fix built (``crossbar_trunks.tcl``, ``trunk_spans.tcl``).
+     - the span script's shape check, the router's check before global routing, its DRC at the
+       end of the route, sign-off's DRC and LVS
+   * - R19
+     - The grid builder's three 0.288 um straps over the lanes (87.696, 89.104 and 94.800 um)
+       lie on 13 planned middle trunk tracks; fixed there, 65 spans would short to a supply.
+     - high
+     - The band planner writes each strap's track and the three tracks on each side of it as
+       occupied and moves the trunks past them; the grid places the straps from the plan, and the
+       floorplan fails on any M6 supply shape over the lanes that the plan does not hold.
+     - Fix built (``trunk_band.py``, ``pdn.tcl``). Left to the grid builder, the straps moved
+       with each change of the plan.
+     - the floorplan's check, the span script's shape check, the lane's abstract and feed list
+       (which fail where the straps differ), LVS
+   * - R20
+     - Channel 6, column -2.7: a repeater's A pin under the channel's VDD M5 strap, with no free M5
+       track over it; 13 of the 28 columns had A pins under straps.
+     - high
+     - Each repeater's column is shifted per channel so that its A pin lies midway between two
+       channel M5 straps, and the repeaters are placed on free sites, so that the legalizer leaves
+       them. Pin access is left to the router, which joins a partly fixed net.
+     - Fix built: 0 of 5,064 A pins under a strap (3,094 with a legalization of the shifted
+       columns).
+     - the trunk script's count, the router's check before global routing, its DRC at the end of
+       the route, sign-off's DRC
+   * - R21
+     - The plan's fallback ends the fixed route on M7 over the bank and leaves the bank's wiring to
+       the router, the same partly routed net that the fallback is for.
+     - medium
+     - The routers' handling of a partly fixed net is tried first; the fallback fixes the whole tap
+       down to the select pins, with the banks' first cells FIRM.
+     - Closed, fallback not needed: the detailed router joined every pin and tap of 5,072 fixed
+       spans (run record R15).
+     - run record R15
+   * - R22
+     - The drop stage reads 212.7 ps from lane 0 to lane 1 and 5.6 ps to lane 7 (R12): hold
+       padding on the short hops. With the spans dont-touch, repair can pad only behind select
+       cells that several sources share, which delays the long hops too.
+     - medium
+     - Each tap of a hop that release 1.1 padded at its taps (39 of 56 hops in R14's stage table)
+       gets a buffer of its own at the foot of its drop, where repair pads that source alone.
+     - Fix built, and extended to every tap: a repair that resized a select cell on a span net
+       dropped that span's fixed route (run record R17), so all 5,064 taps have a buffer that
+       stays as placed and sized, BUFx2 LVT on the 39 hops and BUFx4f SLVT on the others.
+     - the stage table over all 56 hops and ``check-coupling`` with the coupling removed, for
+       hold at FF

@@ -24,7 +24,9 @@ R11    `r11_top_drop_abstract.rst`_           sign-off    +4.7      0         +8
 R12    `r12_hop_stages.rst`_                  analysis    +4.7      0         +8.1      112       0      5,364.1     742052c
 R13    `r13_trunk_band.rst`_                  sign-off    +3.2      0         +8.3      77        0      5,200.9     8997deb
 R14    `r14_via_extraction.rst`_              sign-off    +10.9     0         +9.9      77        0      5,233.4     4bed0b5
+R15    `r15_fixed_span_trial.rst`_            detail rt   \-        \-        \-        4         0      \-          00d1ee9
 R16    `r16_lane_via_extraction.rst`_         sign-off    +2.7      0         +3.5      0         0      4,806.6     c7831b5
+R17    `r17_fixed_spans.rst`_                 sign-off    +33.2     0         +9.3      320       0      5,765.1     f74d7a8
 =====  =====================================  ==========  ========  ========  ========  ========  =====  ==========  ========
 
 .. _r01_lane_place.rst: r01_lane_place.rst
@@ -41,4 +43,6 @@ R16    `r16_lane_via_extraction.rst`_         sign-off    +2.7      0         +3
 .. _r12_hop_stages.rst: r12_hop_stages.rst
 .. _r13_trunk_band.rst: r13_trunk_band.rst
 .. _r14_via_extraction.rst: r14_via_extraction.rst
+.. _r15_fixed_span_trial.rst: r15_fixed_span_trial.rst
 .. _r16_lane_via_extraction.rst: r16_lane_via_extraction.rst
+.. _r17_fixed_spans.rst: r17_fixed_spans.rst

@@ -16,16 +16,16 @@ xtc_lane,timed_endpoints,29496
 xtc_lane,wire_length_um,212339
 xtc_top,bench_cycles,6207
 xtc_top,bench_throughput_gsps,425.1
-xtc_top,cell_area_um2,5233.4
+xtc_top,cell_area_um2,5765.09
 xtc_top,core_area_um2,102656
 xtc_top,die_area_um2,106570
 xtc_top,excepted_endpoints,316
 xtc_top,exceptions,10
-xtc_top,hold_slack_ns,0.009903
+xtc_top,hold_slack_ns,0.009317
 xtc_top,max_delays_ns,3.1599
 xtc_top,period_ns,0.9033
-xtc_top,power_mw,314.233
-xtc_top,setup_slack_ns,0.010868
-xtc_top,synth_cells,15758
+xtc_top,power_mw,316.237
+xtc_top,setup_slack_ns,0.033209
+xtc_top,synth_cells,15746
 xtc_top,timed_endpoints,31176
-xtc_top,wire_length_um,1.45864e+06
+xtc_top,wire_length_um,1.41557e+06
