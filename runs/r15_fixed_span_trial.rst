@@ -21,9 +21,8 @@ repeaters were mirrored (R18), and every A pin lay midway between two channel M5
 5,072 under a strap; with the columns of R14 and a legalization, 3,094). The script's own shape
 check compared each segment with the 15,282 M6 supply and blockage shapes and with every other
 segment and refused none. The router's check before any routing (``detailed_route -check_only``)
-found only the opens of the unrouted nets and the fixed pieces not yet joined::
-
-  Violations left: 48801 Open, 5072 Island.
+found only the opens of the unrouted nets (48,801) and the 5,072 fixed pieces not yet joined
+(islands); its log lines stand in ``tools/README.rst``, section 6.
 
 Two trials differed in one setting: in A the band's free tracks were open, in B they were blocked
 over the lanes for both routers (415 tracks, 3,320 blockages). The other nets' demand for
@@ -53,8 +52,8 @@ Nets on another trunk's track or a free track   4,127 (42.0 mm)              1,7
 The global router leaves a net with fixed wire to the detailed router and writes no guide for it.
 The detailed router joins the repeaters' pins and the tap branches to the fixed segment with wire
 of its own (M4 and M5 jogs and a via onto the segment) and reports the part of each segment beyond
-its joints as a dead end, about two a span (``DRT-9951``: faults on fixed wire, not counted as
-violations). Those stubs are at most the width of a Y pin (0.64 um) and 0.03 um past an A pin. The
+its joints as a dead end, about two a span, which it lists apart and does not count as
+violations. Those stubs are at most the width of a Y pin (0.64 um) and 0.03 um past an A pin. The
 detailed route took 20 to 22 minutes against R14's 2 minutes 19 seconds on the same machine.
 
 ``scripts/trunk_tracks.py`` on B's routed DEF found every span's M6 on its own trunk track (99% of

@@ -45,7 +45,7 @@ What each failure taught:
   banks' regions the 5,064 buffers left the legalizer 1,434 sites short, so they stand beside the
   banks, at their sinks' centre.
 - C2: ``root_split.tcl`` inserts a second root buffer ahead of a repeater's input, which the tool
-  refused on a dont-touch repeater (RSZ-3017). The repeater is now freed only for that insertion.
+  refused on a dont-touch repeater. The repeater is now freed only for that insertion.
   C2's first route also showed 1,233 nets with 767 um of M6 on trunk tracks over the lanes, most on
   the one trunk track with no span and over the end lanes' own trunk tracks, which C3 blocks. C2's
   global and detailed routes were overwritten by C3's rebuild in the same folder, so its final
