@@ -14,27 +14,29 @@ The design has two levels: the hardened lane partition `xtc_lane`, placed eight 
 
 ## Status
 
-**Main holds the revision for release 1.2, not yet released** (the plan's section 13). Every crossbar span is a fixed M6 route on its planned track, written before global
-routing and kept through every repair (`flow/xtc_top/trunk_spans.tcl`, run records R15 and R17);
-the free tracks and the trunk tracks' idle stretches over the lanes are blocked for both routers;
-every tap has a buffer of its own; and the lane's repair and timing views extract with the vias'
-resistance (R16). The figures below for main come from layout C4 of run record R17 (commit
-f74d7a8, built at 8 threads in a build folder of its own). The top's whole sign-off run with
-`--record` on C4 ends SIGNOFF PASS with 31 checks, setup +33.21 ps (hop 1 to 7) and hold +9.32 ps
-in every mode and corner, and a drop of 1.46% on VDD and 1.37% on VSS; the
-lane's (R16, on the feed list of 0c4342b) ends SIGNOFF PASS with 27 checks. As extracted every hop
-keeps +34.1 ps or more (release 1.1: +7.8 ps), but with the trunks' coupling doubled 7 of the 56
-hops still miss, by 62.7 ps at worst (lane 2 to 7) and 288.3 ps in sum (release 1.1: 29 hops,
-207.7 ps, 2,874 ps), so the revision's aim is not met. Release 1.2 is not made: the rule for a
-missed aim asks for three different layouts of this revision, and C4 is the first complete one;
-`make signoff` and `make handoff` from a clean checkout have not been run for it.
+**Main holds the revision for release 1.2, not yet released** (the plan's section 13). Every
+crossbar span is a fixed M6 route on its planned track, written before global routing and kept
+through every repair (`flow/xtc_top/trunk_spans.tcl`, run records R15 and R17); the free tracks and
+the trunk tracks' idle stretches over the lanes are blocked for both routers; every tap has a buffer
+of its own; and the lane's repair and timing views extract with the vias' resistance (R16). The
+figures below for main come from layout C4 of run record R17 (commit f74d7a8, built at 8 threads in
+a build folder of its own). The top's whole sign-off run with `--record` on C4 ends SIGNOFF PASS
+with 31 checks, setup +33.21 ps (hop 1 to 7) and hold +9.32 ps in every mode and corner, and a drop
+of 1.46% on VDD and 1.37% on VSS; the lane's (R16, on the feed list of 0c4342b) ends SIGNOFF PASS
+with 27 checks. As extracted every hop keeps +34.1 ps or more (release 1.1: +7.8 ps), but with the
+trunks' coupling doubled 7 of the 56 hops still miss, by 62.7 ps at worst (lane 2 to 7) and 288.3 ps
+in sum (release 1.1: 29 hops, 207.7 ps, 2,874 ps), and hold is 0.58 ps under release 1.1's, so the
+revision's aim is not met. Release 1.2 is not made: the rule for a missed aim asks for three
+different layouts of this revision, and C4 is the first complete one; `make signoff` and `make
+handoff` from a clean checkout have not been run for it.
 
 **Release 1.1 is commit 8224056** ([doc/release.rst](doc/release.rst) section 5), and both levels
 reach SIGNOFF PASS on it: top setup +10.87 ps and hold +9.90 ps, drop 1.59% / 1.44% (R14). `make
 signoff` from a clean checkout of 8224056 rebuilt both levels byte for byte and ended SIGNOFF PASS
 at both (lane 28 checks, top 32), and `make handoff` wrote the integrator's folder (release notes,
-section 5.5). Release 1.0 (commit f20fc72) stays buildable. A build of main gives release 1.2's
-layouts, not 1.1's; 1.1 is rebuilt from its commit. Every figure below names the run that made it
+section 5.5). Release 1.0 (commit f20fc72) stays buildable. A build of main gives the revision's
+layouts, not 1.1's (a clean build of main has not been run to confirm that it gives C4 byte for
+byte); 1.1 is rebuilt from its commit. Every figure below names the run that made it
 (records in [runs/](runs/index.rst)), and every open item stands in
 [signoff/pending](signoff/pending).
 
