@@ -194,8 +194,11 @@ Top cells, hold buffers' share             40,514, 4.35%        40,416, 4.17%   
 
 - Only C4 is a complete layout of this revision; C1 and C2 stopped on faults that the flow now
   mends. The plan's rule for a missed aim needs three, so no release was made from C4.
-- ``make signoff`` and ``make handoff`` were not run from a clean checkout of this commit, and the
-  release runs (``--release``) were not run.
+- ``make signoff`` and ``make handoff`` were not run from a clean checkout, and the release runs
+  (``--release``) were not run. The top alone was built again from commit 1e54f6b (the flow of
+  f74d7a8) in an empty folder at 8 threads, on the same lane views: every stage's DEF came out as
+  C3's and C4's, the final DEF byte for byte C4's, and the merged GDS equal to C4's in every
+  record but the date records of the library and its cells.
 - The roots are routed, not fixed; fixing their M6 over the source lane means building the root
   buffer before the spans are written, since ``root_buffers.tcl`` and ``root_split.tcl`` insert
   buffers on the roots after routing.

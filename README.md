@@ -35,8 +35,9 @@ reach SIGNOFF PASS on it: top setup +10.87 ps and hold +9.90 ps, drop 1.59% / 1.
 signoff` from a clean checkout of 8224056 rebuilt both levels byte for byte and ended SIGNOFF PASS
 at both (lane 28 checks, top 32), and `make handoff` wrote the integrator's folder (release notes,
 section 5.5). Release 1.0 (commit f20fc72) stays buildable. A build of main gives the revision's
-layouts, not 1.1's (a clean build of main has not been run to confirm that it gives C4 byte for
-byte); 1.1 is rebuilt from its commit. Every figure below names the run that made it
+layouts, not 1.1's: the top built from main in an empty folder came out as C4, its final DEF byte
+for byte and its GDS equal but for the date records (R17, section 7); 1.1 is rebuilt from its
+commit. Every figure below names the run that made it
 (records in [runs/](runs/index.rst)), and every open item stands in
 [signoff/pending](signoff/pending).
 
