@@ -5,11 +5,20 @@
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Shift mode: the lane clock mux passes scan_clk, the scan flops take SI, the
-# entry clock gates are forced open and the reset synchronizers are held
-# released.
+# Shift mode: the lane clock mux passes scan_clk and the reset synchronizers
+# are held released.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# The scan flops take SI. scan_en is held at their SE pins, not at the port,
+# since it also opens the entry clock gates on their SE, and a gate whose SE
+# is held at 1 passes no clock edge in the timer, which would leave the
+# entry flops and the hops into and out of them untimed. The gates' SE pins
+# see scan_en as a tester input with its gating checks, and the gates pass
+# scan_clk to the entries. Before the scan swap the netlist has no scan flop.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # ----------------------------------------------------------------------------
 # scan_clk
@@ -27,7 +36,7 @@ source /opt/signoff/sdc.tcl
 # Through the top, the tester drives and strobes the data pins on scan_clk,
 # within a fifth of its period either way.
 set shift_arrival [at_mean_arrival scan_clk]
-set tester_inputs [get_ports {soft_in[*] dec_in[*] coef_in[*] level_in[*] ebuf_trim_in core_rst_n scan_in[*]}]
+set tester_inputs [get_ports {soft_in[*] dec_in[*] coef_in[*] level_in[*] ebuf_trim_in core_rst_n scan_in[*] scan_en}]
 set tester_outputs [all_outputs]
 set_input_delay  {*}$shift_arrival -max 2000 $tester_inputs
 set_input_delay  {*}$shift_arrival -min 0    $tester_inputs

@@ -5,10 +5,20 @@
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Shift mode: every clock mux passes scan_clk, the scan flops take SI, the
-# clock gates are forced open and the reset synchronizers are held released.
+# Shift mode: every clock mux passes scan_clk and the reset synchronizers are
+# held released.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# The scan flops take SI. scan_en is held at their SE pins, not at the port,
+# since it also opens the lanes' entry clock gates on their SE, and a gate
+# whose SE is held at 1 passes no clock edge in the timer. Read flat, with
+# the lanes' netlists, this holds the lanes' scan flops too and leaves the
+# gates passing scan_clk; scan_en is a tester input. Before the scan swap the
+# netlist has no scan flop.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # ----------------------------------------------------------------------------
 # scan_clk
@@ -27,7 +37,7 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # The tester drives and strobes every data pin on scan_clk, within a fifth of
 # its period either way.
-set tester_inputs [get_ports -filter "direction == input" {lane*_soft[*] lane*_dec[*] s_axi_* scan_in[*]}]
+set tester_inputs [get_ports -filter "direction == input" {lane*_soft[*] lane*_dec[*] s_axi_* scan_in[*] scan_en}]
 set tester_outputs [all_outputs]
 set_input_delay  {*}[at_mean_arrival scan_clk] -max 2000 $tester_inputs
 set_input_delay  {*}[at_mean_arrival scan_clk] -min 0    $tester_inputs

@@ -45,12 +45,11 @@ read_wire_values
 # ----------------------------------------------------------------------------
 # Unconstrained endpoints
 # ----------------------------------------------------------------------------
-# In shift mode the entry clock gates have SE held at 1, and OpenSTA passes no
-# edge through a gate held open, so the entries are untimed here. Sign-off
-# times them. Only functional mode is held to this check.
+# Both modes: in shift mode the entry clock gates pass scan_clk, since
+# scan_en is held at the scan flops' SE pins and not at the gates.
 with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
 puts $setup_text
-if {$mode eq "func" && [string trim $setup_text] ne ""} {
+if {[string trim $setup_text] ne ""} {
     fail "check_setup reports unconstrained or unclocked pins, loops or stray generated clocks in $mode mode"
 }
 

@@ -19,7 +19,7 @@ lane-%: override THREADS := $(LANE_THREADS)
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-$(LANE_BUILD)/synth.stamp: $(LANE_RTL) $(LANE_SDC) $(LANE_KIT) tools/synth.tcl tools/tools.mk FORCE
+$(LANE_BUILD)/synth.stamp: $(LANE_RTL) constraints/xtc_lane.common.sdc $(LANE_SDC_FUNC) $(LANE_KIT) tools/synth.tcl tools/tools.mk FORCE
 	@$(STAMP)
 
 $(LANE_BUILD)/synth.v: $(LANE_BUILD)/synth.stamp
@@ -233,7 +233,7 @@ lane-equivalence: $(LANE_BUILD)/place_no_scan_out.v
 # equivalence of the placed netlist.
 lane-checks-%: export CHECK_DB   = place.odb
 lane-checks-%: export CHECK_MODE = $*
-lane-checks-%: $(LANE_BUILD)/place.odb flow/xtc_lane/checks.tcl
+lane-checks-%: $(LANE_BUILD)/place.odb flow/xtc_lane/checks.tcl $(LANE_SDC)
 	$(call layout,flow/xtc_lane/checks.tcl,$(LANE_BUILD)/logs/checks_$*.log)
 	@grep -h "^checks:" $(LANE_BUILD)/logs/checks_$*.log
 

@@ -1,29 +1,23 @@
 # ============================================================================
 # slew_fix.tcl : last slew repair on parasitics with via resistance
 # ============================================================================
-# Sourced at the end of eco.tcl. Both modes hold scan_en by case analysis,
-# so the flow's timer gives its buffer tree no slew at all, while sign-off
-# checks slew there too: it found 13 scan-enable pins at up to 339 ps
-# against the 320 ps limit (run record R17, C3). For one repair_design round
-# on the extraction with the vias, scan_en is free, with 5% of the limit in
-# hand.
+# Sourced at the end of eco.tcl. Functional mode holds scan_en at its port
+# by case analysis, so the flow's timer gives its buffer tree no slew there,
+# while sign-off checks slew there too: it found 13 scan-enable pins at up
+# to 339 ps against the 320 ps limit (run record R17, C3). Shift mode holds
+# it only at the scan flops' SE pins. For one repair_design round on the
+# extraction with the vias, scan_en is free in both modes, with 5% of the
+# limit in hand.
 extract_stage [file join $build_dir eco_slew.spef] $rcx_lefs
 
 remove_fillers
 global_route -start_incremental
-foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis [get_ports scan_en]
-}
 set_mode func
+unset_case_analysis [get_ports scan_en]
 puts "slew_fix: with scan_en free"
 report_check_types -max_slew -violators
 repair_design -slew_margin 5
-foreach mode {func shift} {
-    set_mode $mode
-    set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports scan_en]
-}
-set_mode func
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement {*}[hook_options legalize]
 check_placement -verbose
 global_route -end_incremental
