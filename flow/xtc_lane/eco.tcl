@@ -27,29 +27,39 @@ allow_hold_cells
 report_stage eco_start
 
 # ============================================================================
-# Repair
+# Repair rounds
 # ============================================================================
 # The fill makes way for the repair's cells and comes back afterwards. The
 # nets that the repair touches are routed again, the rest keep their wires.
+# The second round repairs on the first round's routes extracted afresh,
+# with the constraints read again on them: the port budgets count from the
+# register nearest the mean clock arrival, which the repair's cells and
+# routes move (run record R18: a port path repaired to +3.1 ps read -1.7 ps
+# in the final stage, as sign-off reads it).
 set setup_margin 3
 set hold_margin  3
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -setup_margin $setup_margin
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
 
-# ============================================================================
-# Fill and route
-# ============================================================================
+proc eco_round {round} {
+    global setup_margin hold_margin reports
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -setup -setup_margin $setup_margin
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    place_lane_fill
+    detailed_route -output_drc [file join $reports eco_${round}_drc.rpt] -verbose 1 \
+        {*}[hook_options detailed_route]
+}
+
 source flow/xtc_lane/fill.tcl
-place_lane_fill
-
-detailed_route -output_drc [file join $reports eco_drc.rpt] -verbose 1 \
-    {*}[hook_options detailed_route]
+eco_round 1
+extract_stage [file join $build eco_round1.spef] $rcx_lefs
+read_lane_constraints
+report_stage eco_round1
+eco_round 2
 
 set antenna_faults [check_antennas -report_file [file join $reports eco_antennas.rpt]]
 if {$antenna_faults} {
