@@ -29,6 +29,7 @@ module xtc_csr
   input  logic                                    core_clk,
   input  logic                                    core_rst,
   input  logic                                    core_rst_pending,
+  input  logic                                    core_rst_sync_n,
 
   // Lanes
   input  logic [LANES-1:0][STATUS_W-1:0]          ebuf_status,
@@ -93,6 +94,8 @@ module xtc_csr
   logic w_handshake;
   logic ar_handshake;
   logic dispatch_ready;
+  logic write_abort;
+  logic read_abort;
   logic dispatch_write;
   logic dispatch_read;
   logic acknowledged;
@@ -101,9 +104,10 @@ module xtc_csr
   logic write_in_flight;
   logic read_in_flight;
 
-  // Views of the core side
+  // Views of the core side. The synchronizer's output falls with core_rst_n,
+  // so the readies drop at the first axi_clk edge after the fall.
   always_ff @(posedge axi_clk) begin
-    core_ready_q       <= !core_rst_pending;
+    core_ready_q       <= core_rst_sync_n && !core_rst_pending;
     acknowledge_view_q <= acknowledge_toggle_q;
   end
 
@@ -118,15 +122,18 @@ module xtc_csr
   assign w_handshake  = s_axi_wvalid && s_axi_wready;
   assign ar_handshake = s_axi_arvalid && s_axi_arready;
 
-  // A complete write goes before a read taken in the same cycle
-  assign dispatch_ready = core_ready_q && axi_state_q == AXI_IDLE && acknowledge_view_q == request_toggle_q;
+  // A complete write goes before a read taken in the same cycle. A transfer
+  // caught by a core reset goes to its response without the core side.
+  assign dispatch_ready = axi_state_q == AXI_IDLE && acknowledge_view_q == request_toggle_q;
+  assign write_abort    = write_abort_q || !core_ready_q;
+  assign read_abort     = read_abort_q || !core_ready_q;
   assign dispatch_write = dispatch_ready && aw_held_q && w_held_q;
   assign dispatch_read  = dispatch_ready && ar_held_q && !aw_held_q && !w_held_q;
   assign acknowledged   = axi_state_q == AXI_WAIT && acknowledge_toggle_q == request_toggle_q;
 
   // Transfer tracking
-  assign write_responding = (acknowledged && request_write_q) || (dispatch_write && write_abort_q);
-  assign read_responding  = (acknowledged && !request_write_q) || (dispatch_read && read_abort_q);
+  assign write_responding = (acknowledged && request_write_q) || (dispatch_write && write_abort);
+  assign read_responding  = (acknowledged && !request_write_q) || (dispatch_read && read_abort);
   assign write_in_flight  = aw_held_q || w_held_q || (axi_state_q == AXI_WAIT && request_write_q);
   assign read_in_flight   = ar_held_q || (axi_state_q == AXI_WAIT && !request_write_q);
 
@@ -158,10 +165,10 @@ module xtc_csr
           if (dispatch_write) begin
             aw_held_q   <= 1'b0;
             w_held_q    <= 1'b0;
-            axi_state_q <= write_abort_q ? AXI_WRITE_RESPONSE : AXI_WAIT;
+            axi_state_q <= write_abort ? AXI_WRITE_RESPONSE : AXI_WAIT;
           end else if (dispatch_read) begin
             ar_held_q   <= 1'b0;
-            axi_state_q <= read_abort_q ? AXI_READ_RESPONSE : AXI_WAIT;
+            axi_state_q <= read_abort ? AXI_READ_RESPONSE : AXI_WAIT;
           end
         end
         AXI_WAIT: begin
@@ -187,9 +194,9 @@ module xtc_csr
   always_ff @(posedge axi_clk) begin
     if (!core_ready_q) begin
       request_toggle_q <= 1'b0;
-    end else if (dispatch_write && !write_abort_q) begin
+    end else if (dispatch_write && !write_abort) begin
       request_toggle_q <= !request_toggle_q;
-    end else if (dispatch_read && !read_abort_q) begin
+    end else if (dispatch_read && !read_abort) begin
       request_toggle_q <= !request_toggle_q;
     end
   end
@@ -218,7 +225,7 @@ module xtc_csr
   logic abort_response;
 
   assign acknowledge_error = core_response_error_q || !core_ready_q || (request_write_q ? write_abort_q : read_abort_q);
-  assign abort_response    = (dispatch_write && write_abort_q) || (dispatch_read && read_abort_q);
+  assign abort_response    = (dispatch_write && write_abort) || (dispatch_read && read_abort);
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin

@@ -419,6 +419,7 @@ module xtc_top
     .core_clk         (core_clock),
     .core_rst         (core_rst),
     .core_rst_pending (core_rst_pending),
+    .core_rst_sync_n  (core_rst_sync_n),
     .ebuf_status      (ebuf_status),
     .ebuf_trim        (ebuf_trim),
     .level            (level),
