@@ -99,11 +99,12 @@ Port                    Dir   Width  Clock       Function
 ----------------
 
 The AXI4-Lite slave serves one transfer at a time. A write needs both its address and its data,
-which may arrive in either order or together, and its response must be taken before the next
-transfer is accepted. Reads and writes are served in the order of acceptance. When a complete write
-and a read are offered in the same cycle, the write goes first. The register file lives on
-``core_clk`` and is reached through a toggle handshake over the timed ``axi_clk`` to ``core_clk``
-path, so a core-side register is written before the write response is given.
+which may arrive in either order or together. Reads and writes are served in the order of
+acceptance. A read address may be taken in the same cycle as a write's address or data, and that
+read is served after the write's response has been taken. No transfer is taken while a response
+waits for its ready, and no second read or write while one of its kind is in progress. The register
+file lives on ``core_clk`` and is reached through a toggle handshake over the timed ``axi_clk`` to
+``core_clk`` path, so a core-side register is written before the write response is given.
 
 The responses follow the rules below:
 
@@ -111,7 +112,8 @@ The responses follow the rules below:
 * A write to a read-only register gives OKAY and has no effect.
 * A write to a COEF register gives OKAY only when the core-side FREEZE is 1 and the slot is enabled
   and selects another lane. Otherwise it gives SLVERR and nothing changes.
-* Write strobes apply per byte on every RW register. A byte whose strobe is 0 keeps its value.
+* Write strobes apply per byte on every writable register, SLIP included. A byte whose strobe is 0
+  keeps its value.
 * Reserved bits read as 0 and ignore writes.
 
 3.2 Register Map
@@ -203,7 +205,8 @@ change may take their slot from the old or the new source, and their order is fr
 
 Setting FREEZE aborts the snapshot or the pass under way at once. No coefficient changes after the
 edge that sets the core-side FREEZE, BUSY falls, and UPDATES keeps its value, since the aborted
-update is not counted. Clearing FREEZE starts a new LMS cycle at snapshot address 0. A coefficient
+update is not counted. An update whose last write-back lands at the edge that sets FREEZE is
+complete and counted. Clearing FREEZE starts a new LMS cycle at snapshot address 0. A coefficient
 change, whether written while frozen or stepped by the LMS, reaches the lane within four cycles, and
 a word in the lane pipeline at that time may use the old value for some products and the new value
 for others. Those words are not checked against the model.
@@ -217,12 +220,22 @@ case the master holds its valid signals until the port is ready.
 ==================  ===========================================  ==========================================
 Reset               While asserted                               First access after it ends
 ==================  ===========================================  ==========================================
-``core_rst_n``      awready, wready and arready are 0 for the    ready rises within 4 ``axi_clk`` cycles
-                    whole reset and its pipeline to the lanes.   after the pin rises, and the access
-                    A transfer in flight completes with SLVERR   completes with OKAY and reset values.
-                    and read data 0. Its write may or may not
-                    have taken effect, and the reset clears the
-                    register anyway.
+``core_rst_n``      a transfer can still be taken at the first   ready rises within 4 ``axi_clk`` cycles
+                    ``axi_clk`` edge after the fall, or at the   after the pin rises, and the access
+                    second if the fall lies within the setup     completes with OKAY and reset values.
+                    and hold window of the first. From that
+                    edge awready, wready and arready are 0. A
+                    read or complete write taken by then and
+                    not yet answered is answered with SLVERR
+                    and read data 0 while the reset is
+                    asserted, provided the master takes each
+                    response at once. A write taken at that
+                    edge has no effect, and one passed to the
+                    core side before it may or may not have,
+                    but the reset clears the register anyway. A
+                    write still missing its address or data
+                    ends with SLVERR once both are taken after
+                    the reset.
 ``axi_aresetn``     every ready and valid output is 0, and a     ready rises within 4 ``axi_clk`` cycles
                     response not yet delivered is dropped. A     after the pin rises, and the access
                     write in flight takes effect exactly once    completes with OKAY. Core-side registers
@@ -252,6 +265,7 @@ lane.
 4.7 Concurrent AXI Requests
 ---------------------------
 
-A complete write and a read offered in the same cycle are served write first. An address and data
+A complete write and a read offered in the same cycle are served write first. A read and a complete
+write that are both waiting when the port becomes free are served write first. An address and data
 offered in different cycles form one write, and a read offered while a write is incomplete waits for
-it. No transfer is accepted while a response is waiting for its ready.
+it.

@@ -238,6 +238,10 @@ Bound, 11 cycles                                   9,936.3
 Margin                                             920.3
 =================================================  ============  ==========
 
+After a forwarded-clock phase step that the read window absorbs (section 4.2), the read edge stays,
+so the latency stays under 9T + K with trim 0 and under 10T + K with trim 1, 10.98 cycles at the
+limits, until the read side restarts.
+
 The table below gives the latency at eight phases spread over one period, for the estimated values
 I_lane = 250 ps, t_out = 100 ps and a ``core_clk`` insertion of 540 ps at the synchronizer (K = 465
 ps, estimates). Phase is the delay of the ``laneN_clk`` edge after the ``core_clk`` edge at the pins.
@@ -479,13 +483,15 @@ What each reset does when it is asserted alone is given in the following table.
 ==================  ==========================================================================
 Reset               Effect
 ==================  ==========================================================================
-``core_rst_n``      Clears every ``core_clk`` register of the top and the lanes: read sides,
+``core_rst_n``      Clears the ``core_clk`` registers of the top and the lanes: read sides,
                     FIR pipelines, selects, coefficients, LEVELS, TRIM, SLIP, FREEZE (to 1),
                     the LMS engine and UPDATES. The write sides keep running, and every read
                     side restarts by the exact start rule, so it restarts at the same distance
-                    whatever the write pointer. The AXI port accepts no transfer, and a transfer
-                    in flight ends with SLVERR. SRAM contents are not cleared, and a new
-                    snapshot overwrites them before they are read.
+                    whatever the write pointer. The pointer synchronizers are not reset and
+                    keep following the write pointer. The AXI port takes no transfer after the
+                    ``axi_clk`` edge that sees the reset, and a transfer in flight ends with
+                    SLVERR. SRAM contents are not cleared, and a new snapshot overwrites them
+                    before they are read.
 ``axi_aresetn``     Returns the AXI slave to idle and drops a response not yet delivered. A
                     write already passed to the core side takes effect exactly once or not at
                     all. Every core-side register, the datapath and the LMS engine are
@@ -506,10 +512,13 @@ The minimum length of each reset is given in the following table, with what it m
 ==================  ======================  ====================================================
 Reset               Minimum                 Covers
 ==================  ======================  ====================================================
-``core_rst_n``      16 ``core_clk`` cycles  synchronizer and pipeline (4 edges), one clearing
-                                            edge, and two ``axi_clk`` edges for the AXI side to
-                                            see the reset and end a transfer in flight (4
-                                            ``core_clk`` edges), 9 cycles in all
+``core_rst_n``      16 ``core_clk`` cycles  the first ``axi_clk`` edge that sees the reset (3
+                                            edges, its setup and hold window included) and the
+                                            SLVERR of a read taken then behind a write, given 3
+                                            ``axi_clk`` edges later if the write's response is
+                                            taken at once (6 edges), 9 cycles in all, within
+                                            which the pipeline and one clearing edge (3 edges)
+                                            fall
 ``axi_aresetn``     8 ``axi_clk`` cycles    synchronizer (2 edges), one clearing edge, and the
                                             acknowledge of a core-side access in flight (2
                                             ``axi_clk`` edges), 5 cycles in all
