@@ -2878,6 +2878,407 @@ module xtc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // axi_core_reset
+  // --------------------------------------------------------------------------
+  // Transfer 0 is the LEVELS read or write, transfer 1 the ID read offered
+  // during the reset. Handshake and response fields hold the core cycle of
+  // the axi_clk edge, NEVER until then.
+  localparam real         DRIVE_DELAY_NS = 0.250;
+  localparam real         SAMPLE_LEAD_NS = 0.010;
+  localparam logic [15:0] LEVELS_RESET   = 16'h6020;
+
+  bit          transfer_write    [2];
+  logic [11:0] transfer_addr     [2];
+  logic [31:0] transfer_data     [2];
+  bit          transfer_offered  [2];
+  int          transfer_aw       [2];
+  int          transfer_w        [2];
+  int          transfer_ar       [2];
+  int          transfer_answered [2];
+  logic [1:0]  transfer_resp     [2];
+  logic [31:0] transfer_rdata    [2];
+
+  real fall_at_ns;
+  real rise_at_ns;
+  int  reset_length;
+  int  first_after_fall;
+  bit  reset_fallen;
+  bit  reset_risen;
+  int  id_in_reset_count = 0;
+  int  taken_at_fall_count [2][2];
+
+  // Core cycle of the first axi_clk edge after time t, which lies between
+  // edges. axi_clk rises at the odd core cycles.
+  function automatic int axi_edge_after(input real t);
+    int next;
+    next = int'($floor((t - START_NS) / period_ns)) + 2;
+    if (next % 2 == 0)
+      next++;
+    return next;
+  endfunction
+
+  function automatic string from_rise(input int core_cycle);
+    real cycles;
+    cycles = (edge_time(core_cycle) - rise_at_ns) / (2.0 * period_ns);
+    if (cycles < 0.0)
+      return $sformatf("%0.1f axi_clk cycles before core_rst_n rose", -cycles);
+    return $sformatf("%0.1f axi_clk cycles after core_rst_n rose", cycles);
+  endfunction
+
+  function automatic string from_fall(input int core_cycle);
+    real cycles;
+    cycles = (edge_time(core_cycle) - fall_at_ns) / (2.0 * period_ns);
+    return $sformatf("%0.1f axi_clk cycles after core_rst_n fell", cycles);
+  endfunction
+
+  function automatic int transfer_taken(input int t);
+    if (!transfer_offered[t])
+      return NEVER;
+    if (!transfer_write[t])
+      return transfer_ar[t];
+    if (transfer_aw[t] == NEVER || transfer_w[t] == NEVER)
+      return NEVER;
+    return transfer_aw[t] > transfer_w[t] ? transfer_aw[t] : transfer_w[t];
+  endfunction
+
+  function automatic bit during_reset(input int core_cycle);
+    return reset_fallen && edge_time(core_cycle) > fall_at_ns &&
+           (!reset_risen || edge_time(core_cycle) < rise_at_ns);
+  endfunction
+
+  function automatic string transfer_name(input int t);
+    if (transfer_write[t])
+      return $sformatf("write of 0x%08h to 0x%03h", transfer_data[t], transfer_addr[t]);
+    return $sformatf("read of 0x%03h", transfer_addr[t]);
+  endfunction
+
+  task automatic timed_core_reset();
+    #(fall_at_ns - $realtime);
+    safe_point();
+    set_core_reset(1'b0);
+    fall_at_ns       = $realtime;
+    first_after_fall = axi_edge_after(fall_at_ns);
+    reset_fallen     = 1'b1;
+    #(reset_length * period_ns);
+    safe_point();
+    set_core_reset(1'b1);
+    rise_at_ns  = $realtime;
+    reset_risen = 1'b1;
+  endtask
+
+  // Drive 250 ps after each axi_clk edge and sample 10 ps before the next,
+  // since the reset pin may fall after the bench's usual sample point
+  task automatic core_reset_master(input bit late, input int base, input string where);
+    int         current;
+    int         limit;
+    int         ready_highs;
+    int         oldest;
+    int         ar_owner;
+    bit         in_reset;
+    bit         aw_hit;
+    bit         w_hit;
+    bit         ar_hit;
+    logic [2:0] readies;
+    current     = base;
+    limit       = base + 2 * reset_length + 240;
+    ready_highs = 0;
+    ar_owner    = 0;
+    bready      = 1'b1;
+    rready      = 1'b1;
+    forever begin
+      // Drive
+      #(edge_time(current) + DRIVE_DELAY_NS - $realtime);
+      if (awvalid && transfer_aw[0] != NEVER) begin
+        awvalid = 1'b0;
+        awaddr  = 12'(bus_noise());
+      end
+      if (wvalid && transfer_w[0] != NEVER) begin
+        wvalid = 1'b0;
+        wdata  = bus_noise();
+        wstrb  = 4'(bus_noise());
+      end
+      if (arvalid && transfer_ar[ar_owner] != NEVER) begin
+        arvalid = 1'b0;
+        araddr  = 12'(bus_noise());
+      end
+      if (!transfer_offered[0] && (late ? reset_fallen && current == first_after_fall : current == base)) begin
+        transfer_offered[0] = 1'b1;
+        if (transfer_write[0]) begin
+          awaddr  = transfer_addr[0];
+          awvalid = 1'b1;
+          wdata   = transfer_data[0];
+          wstrb   = 4'hF;
+          wvalid  = 1'b1;
+        end else begin
+          araddr   = transfer_addr[0];
+          arvalid  = 1'b1;
+          ar_owner = 0;
+        end
+      end
+      if (!late && !transfer_offered[1] && reset_fallen && current >= first_after_fall + 2 && !arvalid) begin
+        transfer_offered[1] = 1'b1;
+        araddr   = transfer_addr[1];
+        arvalid  = 1'b1;
+        ar_owner = 1;
+        if (!reset_risen)
+          id_in_reset_count++;
+      end
+
+      // Sample
+      #(edge_time(current + 2) - SAMPLE_LEAD_NS - $realtime);
+      current += 2;
+      in_reset = during_reset(current);
+      readies  = {awready, wready, arready};
+      if (in_reset && current > first_after_fall && readies !== 3'b000) begin
+        ready_highs++;
+        if (ready_highs == 1)
+          fail($sformatf("%s: awready, wready, arready %b at the axi_clk edge %s, not the first one after it",
+                         where, readies, from_fall(current)));
+      end
+      aw_hit = awvalid && awready === 1'b1;
+      w_hit  = wvalid && wready === 1'b1;
+      ar_hit = arvalid && arready === 1'b1;
+      if (aw_hit)
+        transfer_aw[0] = current;
+      if (w_hit)
+        transfer_w[0] = current;
+      if (ar_hit)
+        transfer_ar[ar_owner] = current;
+      if ((aw_hit || w_hit || ar_hit) && in_reset && current != first_after_fall)
+        fail($sformatf("%s: %s taken during the reset at the axi_clk edge %s, not the first one after it",
+                       where, transfer_name(ar_hit ? ar_owner : 0), from_fall(current)));
+
+      // Responses, each to the oldest transfer of its kind taken and unanswered
+      if (bvalid === 1'b1) begin
+        if (transfer_write[0] && transfer_taken(0) < current && transfer_answered[0] == NEVER) begin
+          transfer_answered[0] = current;
+          transfer_resp[0]     = bresp;
+        end else begin
+          fail($sformatf("%s: B response with no write waiting for it", where));
+        end
+      end
+      if (rvalid === 1'b1) begin
+        oldest = -1;
+        for (int t = 0; t < 2; t++)
+          if (!transfer_write[t] && transfer_taken(t) < current && transfer_answered[t] == NEVER &&
+              (oldest < 0 || transfer_taken(t) < transfer_taken(oldest)))
+            oldest = t;
+        if (oldest < 0) begin
+          fail($sformatf("%s: R response with no read waiting for it", where));
+        end else begin
+          transfer_answered[oldest] = current;
+          transfer_resp[oldest]     = rresp;
+          transfer_rdata[oldest]    = rdata;
+        end
+      end
+
+      if (reset_risen && (late || transfer_offered[1]) &&
+          (!transfer_offered[0] || transfer_answered[0] != NEVER) &&
+          (!transfer_offered[1] || transfer_answered[1] != NEVER))
+        break;
+      if (current > limit)
+        break;
+    end
+    if (ready_highs > 1)
+      note($sformatf("%s: a ready was high at %0d axi_clk edges of the reset", where, ready_highs));
+
+    // bready and rready stay high through the edge of the last response
+    #(edge_time(current) + DRIVE_DELAY_NS - $realtime);
+    awvalid = 1'b0;
+    wvalid  = 1'b0;
+    arvalid = 1'b0;
+    bready  = 1'b0;
+    rready  = 1'b0;
+  endtask
+
+  // A core reset of length core_clk cycles that falls fall_ns after an
+  // axi_clk edge, with a LEVELS read or write offered 250 ps after that edge,
+  // or 250 ps after the first axi_clk edge after the fall when late
+  task automatic core_reset_transfer(input bit write, input bit late, input real fall_ns, input int length,
+                                     input logic [31:0] value);
+    logic [31:0] levels_before;
+    logic [31:0] levels_after;
+    logic [31:0] expected;
+    int          base;
+    int          taken;
+    int          first;
+    bit          axi_fall;
+    bit          landed_check;
+    string       where;
+    string       summary;
+    string       kind;
+    string       offered;
+    string       position;
+    string       got;
+    string       wanted;
+    string       taken_text;
+    string       answer_text;
+
+    // LEVELS at its reset value, so that a write which lands shows
+    if (r_levels != LEVELS_RESET)
+      csr_write(ADDR_LEVELS, {16'h0, LEVELS_RESET});
+    csr_read(ADDR_LEVELS, levels_before);
+
+    while (req_busy)
+      @(axi_drive_ev);
+    req_busy = 1'b1;
+    for (int t = 0; t < 2; t++) begin
+      transfer_offered[t]  = 1'b0;
+      transfer_aw[t]       = NEVER;
+      transfer_w[t]        = NEVER;
+      transfer_ar[t]       = NEVER;
+      transfer_answered[t] = NEVER;
+      transfer_resp[t]     = 2'bxx;
+      transfer_rdata[t]    = 'x;
+    end
+    transfer_write[0] = write;
+    transfer_addr[0]  = ADDR_LEVELS;
+    transfer_data[0]  = write ? value : '0;
+    transfer_write[1] = 1'b0;
+    transfer_addr[1]  = ADDR_ID;
+    transfer_data[1]  = '0;
+
+    @(axi_drive_ev);
+    base         = cycle + 2;
+    fall_at_ns   = edge_time(base) + fall_ns;
+    reset_length = length;
+    reset_fallen = 1'b0;
+    reset_risen  = 1'b0;
+    axi_fall     = fall_ns > period_ns;
+    kind     = "read";
+    offered  = "offered before the fall";
+    position = "not an axi_clk edge";
+    if (write)
+      kind = "write";
+    if (late)
+      offered = "offered after the first axi_clk edge after the fall";
+    if (axi_fall)
+      position = "an axi_clk edge";
+    where = $sformatf("%s %s, core_rst_n low %0d cycles from %0.3f ns after an axi_clk edge, %s %s",
+                      kind, offered, length, fall_ns, "before a core_clk edge that is", position);
+    fork
+      timed_core_reset();
+      core_reset_master(late, base, where);
+    join
+    req_busy = 1'b0;
+
+    if (first_after_fall != base + 2 || (edge_time(first_after_fall) - fall_at_ns < period_ns) != axi_fall)
+      fail($sformatf("%s: the fall at %0.3f ns is not where the run meant it", where, fall_at_ns));
+
+    // Responses
+    first = -1;
+    landed_check = 1'b0;
+    for (int t = 0; t < 2; t++) begin
+      if (!transfer_offered[t])
+        continue;
+      taken = transfer_taken(t);
+      if (taken == NEVER) begin
+        fail($sformatf("%s: %s never taken", where, transfer_name(t)));
+        continue;
+      end
+      if (transfer_answered[t] == NEVER) begin
+        fail($sformatf("%s: %s taken %s got no response", where, transfer_name(t), from_rise(taken)));
+        continue;
+      end
+      if (during_reset(taken)) begin
+        if (t == 0 && taken == first_after_fall)
+          taken_at_fall_count[write][axi_fall]++;
+        got = $sformatf("%0d", transfer_resp[t]);
+        wanted = "SLVERR";
+        if (!transfer_write[t]) begin
+          got = $sformatf("%0d with data 0x%08h", transfer_resp[t], transfer_rdata[t]);
+          wanted = "SLVERR with data 0";
+        end
+        if (transfer_resp[t] !== RESP_SLVERR || (!transfer_write[t] && transfer_rdata[t] !== 32'h0) ||
+            edge_time(transfer_answered[t]) > rise_at_ns)
+          fail($sformatf("%s: %s taken during the reset answered %s %s, not %s before the rise",
+                         where, transfer_name(t), got, from_rise(transfer_answered[t]), wanted));
+        if (transfer_write[t])
+          landed_check = 1'b1;
+      end else begin
+        expected = transfer_addr[t] == ADDR_ID ? ID_VALUE : {16'h0, r_levels};
+        got = $sformatf("%0d", transfer_resp[t]);
+        wanted = "OKAY";
+        if (!transfer_write[t]) begin
+          got = $sformatf("%0d with data 0x%08h", transfer_resp[t], transfer_rdata[t]);
+          wanted = $sformatf("OKAY with 0x%08h", expected);
+        end
+        if (transfer_resp[t] !== RESP_OKAY || (!transfer_write[t] && transfer_rdata[t] !== expected))
+          fail($sformatf("%s: %s taken after the release answered %s, not %s", where, transfer_name(t), got, wanted));
+        else if (transfer_write[t])
+          apply_write(transfer_addr[t], transfer_data[t], 4'hF, taken, transfer_answered[t]);
+        if (first < 0 || taken < transfer_taken(first))
+          first = t;
+      end
+    end
+
+    // The first access after the release: ready within 4 axi_clk cycles of
+    // the rise, and one more cycle for the edge that samples it
+    if (first >= 0 && edge_time(transfer_taken(first)) - rise_at_ns > 10.0 * period_ns + 0.001)
+      fail($sformatf("%s: %s, the first access after the release, taken %s, %s", where, transfer_name(first),
+                     from_rise(transfer_taken(first)), "later than 4 axi_clk cycles and the sampling edge"));
+
+    // A write taken during the reset leaves LEVELS as it was
+    csr_read(ADDR_LEVELS, levels_after);
+    if (landed_check && levels_after !== levels_before)
+      fail($sformatf("%s: LEVELS reads 0x%08h after the release, 0x%08h before the write taken during the reset",
+                     where, levels_after, levels_before));
+
+    summary = "";
+    for (int t = 0; t < 2; t++) begin
+      if (!transfer_offered[t])
+        continue;
+      taken_text  = "never";
+      answer_text = "never";
+      if (transfer_taken(t) != NEVER)
+        taken_text = from_rise(transfer_taken(t));
+      if (transfer_answered[t] != NEVER)
+        answer_text = from_rise(transfer_answered[t]);
+      summary = {summary, $sformatf("; %s taken %s, response %0d %s", transfer_name(t), taken_text,
+                                    transfer_resp[t], answer_text)};
+    end
+    note({where, summary});
+    wait_running(8'hFF, 40);
+    wait_cycles(6);
+  endtask
+
+  task automatic run_axi_core_reset();
+    real falls [4];
+    watchdog_cycles = 5000;
+    noise_amp = 2;
+    set_aligned_phases();
+    generic_channel(4);
+    power_on();
+    configure_from_channel(1);
+    wait_cycles(30);
+
+    // 300 and 800 ps after an axi_clk edge the fall comes before a core_clk
+    // edge that is not an axi_clk edge, and 50 and 850 ps after that core_clk
+    // edge it comes before one that is
+    falls = '{0.300, 0.800, period_ns + 0.050, period_ns + 0.850};
+    for (int w = 0; w < 2; w++)
+      for (int k = 0; k < 2; k++)
+        taken_at_fall_count[w][k] = 0;
+    for (int late = 0; late < 2; late++)
+      for (int write = 0; write < 2; write++)
+        for (int k = 0; k < loop_4; k++)
+          core_reset_transfer(write[0], late[0], falls[k], 16, 32'h0000_5A21 + 32'(k * 32'h0101));
+    core_reset_transfer(1'b0, 1'b0, 0.300, 40, '0);
+    core_reset_transfer(1'b1, 1'b0, 0.800, 40, 32'h0000_3C44);
+    core_reset_transfer(1'b0, 1'b1, period_ns + 0.500, 40, '0);
+
+    note($sformatf("taken at the first axi_clk edge after the fall: reads %0d and %0d, writes %0d and %0d, %s",
+                   taken_at_fall_count[0][0], taken_at_fall_count[0][1], taken_at_fall_count[1][0],
+                   taken_at_fall_count[1][1], "the fall before a core_clk edge that is not and that is an axi_clk edge"));
+    if (taken_at_fall_count[0][0] + taken_at_fall_count[0][1] == 0 ||
+        taken_at_fall_count[1][0] + taken_at_fall_count[1][1] == 0)
+      fail("no read or no write was taken at the first axi_clk edge after a fall, so its SLVERR check did not run");
+    if (id_in_reset_count == 0)
+      fail("no ID read was offered during a core reset");
+    read_back_all();
+  endtask
+
+  // --------------------------------------------------------------------------
   // resets_min
   // --------------------------------------------------------------------------
   task automatic run_resets_min();
@@ -3511,6 +3912,7 @@ module xtc_tb;
       "slot_disable": run_slot_disable();
       "select_race":  run_select_race();
       "axi_resets":   run_axi_resets();
+      "axi_core_reset": run_axi_core_reset();
       "lms_negative": run_lms_negative();
       "resets_min":   run_resets_min();
       "cases":        run_cases();
