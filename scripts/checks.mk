@@ -351,3 +351,23 @@ own-checks:
 	done; \
 	echo "own-checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Shift-mode slack of the lane's elastic-buffer entries
+# ----------------------------------------------------------------------------
+# The lane's routed netlist and sign-off's parasitics in the static timer,
+# at SS and FF, with the shift-mode constraints: the hops into and out of the
+# entry flops and the entry gates' checks (run record R18). A probe for the
+# run record, not an own check: sign-off times the same paths.
+ENTRY_HOPS := $(CHECKS)/entry_hops
+
+$(ENTRY_HOPS)/entry_hops_shift_%.txt: $(SIGNOFF_OUT)/xtc_lane/layout/final.v $(SIGNOFF_OUT)/xtc_lane/parasitics/%.spef \
+    scripts/entry_hops.tcl constraints/xtc_lane.shift.sdc constraints/xtc_lane.common.sdc
+	@mkdir -p $(dir $@)
+	ENTRY_NETLIST=$< ENTRY_SPEF=$(word 2,$^) ENTRY_CORNER=$* ENTRY_MODE=shift ENTRY_OUT=$(ENTRY_HOPS) \
+	  sta -no_init -exit scripts/entry_hops.tcl > $(ENTRY_HOPS)/entry_hops_shift_$*.log 2>&1 \
+	  || { tail -20 $(ENTRY_HOPS)/entry_hops_shift_$*.log; exit 1; }
+	@cat $@
+
+.PHONY: entry-hops
+entry-hops: $(CHECK_CORNERS:%=$(ENTRY_HOPS)/entry_hops_shift_%.txt)

@@ -108,6 +108,16 @@ proc worst {delay args} {
 
 puts "flat_timing: mode $mode, corner $corner, $data"
 
+# Every endpoint has a check in both modes. An endpoint without one, such as
+# a scan input behind a clock gate that passes no edge, would drop out of
+# the worst paths below without a word.
+with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
+set unconstrained [string trim $unconstrained]
+if {$unconstrained ne ""} {
+    lappend misses "unconstrained_endpoints_${mode}_$corner: [lindex [split $unconstrained \n] 0]"
+    puts $unconstrained
+}
+
 # In shift mode only the chains move. The scan flops' functional inputs keep
 # their checks there, since the kit's scan flops carry no condition on the
 # scan enable, so the shift runs judge the paths into scan inputs and out of
