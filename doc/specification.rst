@@ -496,12 +496,14 @@ Reset               Effect
                     write already passed to the core side takes effect exactly once or not at
                     all. Every core-side register, the datapath and the LMS engine are
                     unchanged.
-``lane_rst_n[N]``   Holds lane N's capture and write side (pointer 0, no writes) and its read
-                    side idle. Lane N's valid bit is 0, so its detector output is zero, every
-                    slot that selects it contributes zero, and its snapshot words are zero, so
-                    the LMS leaves out every term that uses it and the coefficients of those
-                    slots hold. Registers and the other lanes are unchanged. After release the
-                    read side restarts by the start rule, and a reset never sets SLIP.
+``lane_rst_n[N]``   Holds lane N's write side (pointer 0, no writes) and its read side idle.
+                    ``cap_q`` keeps capturing, so the first word written after release is the
+                    one launched two ``laneN_clk`` edges before that write. Lane N's valid bit
+                    is 0, so its detector output is zero, every slot that selects it
+                    contributes zero, and its snapshot words are zero, so the LMS leaves out
+                    every term that uses it and the coefficients of those slots hold.
+                    Registers and the other lanes are unchanged. After release the read side
+                    restarts by the start rule, and a reset never sets SLIP.
 ==================  ==========================================================================
 
 6.3 Minimum Lengths
