@@ -69,7 +69,6 @@
    "+test=slot_disable",
    "+test=select_race",
    "+test=axi_resets",
-   "+test=axi_core_reset",
    "+test=lms_negative",
    "+test=resets_min",
    "+test=cases",

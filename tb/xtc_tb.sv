@@ -2729,7 +2729,7 @@ module xtc_tb;
     logic [31:0] r_data;
     logic [1:0]  b_seen;
     logic [1:0]  r_seen;
-    watchdog_cycles = 9000;
+    watchdog_cycles = 14000;
     noise_amp = 2;
     set_aligned_phases();
     generic_channel(4);
@@ -2875,10 +2875,13 @@ module xtc_tb;
     configure_from_channel(1);
     wait_cycles(20);
     read_back_all();
+
+    // Transfers offered around a core reset's fall
+    core_reset_transfers();
   endtask
 
   // --------------------------------------------------------------------------
-  // axi_core_reset
+  // axi_resets: transfers offered around a core reset
   // --------------------------------------------------------------------------
   // Transfer 0 is the LEVELS read or write, transfer 1 the ID read offered
   // during the reset. Handshake and response fields hold the core cycle of
@@ -3242,13 +3245,8 @@ module xtc_tb;
     wait_cycles(6);
   endtask
 
-  task automatic run_axi_core_reset();
+  task automatic core_reset_transfers();
     real falls [4];
-    watchdog_cycles = 5000;
-    noise_amp = 2;
-    set_aligned_phases();
-    generic_channel(4);
-    power_on();
     configure_from_channel(1);
     wait_cycles(30);
 
@@ -3912,7 +3910,6 @@ module xtc_tb;
       "slot_disable": run_slot_disable();
       "select_race":  run_select_race();
       "axi_resets":   run_axi_resets();
-      "axi_core_reset": run_axi_core_reset();
       "lms_negative": run_lms_negative();
       "resets_min":   run_resets_min();
       "cases":        run_cases();
