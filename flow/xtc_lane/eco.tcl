@@ -39,13 +39,26 @@ report_stage eco_start
 set setup_margin 3
 set hold_margin  3
 
+# The hold repair pads every endpoint that meets hold narrowly, each time
+# it runs, so the second round repairs hold only where it misses its margin:
+# a second padding put 490 more buffers before the capture registers and
+# widened the capture band at SS from 90 to 134 ps (run record R18).
+proc worst_hold_ps {} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
 proc eco_round {round} {
     global setup_margin hold_margin reports
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
-    repair_timing -setup -setup_margin $setup_margin
+    if {$round == 1 || [worst_hold_ps] < $hold_margin} {
+        puts [format "eco_round%d: hold repair, worst hold %.1f ps" $round [worst_hold_ps]]
+        repair_timing -hold -hold_margin $hold_margin
+        repair_timing -setup -setup_margin $setup_margin
+    } else {
+        puts [format "eco_round%d: no hold repair, worst hold %.1f ps" $round [worst_hold_ps]]
+    }
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
