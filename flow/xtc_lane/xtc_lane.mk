@@ -68,7 +68,7 @@ $(LANE_BUILD)/place.odb: $(LANE_BUILD)/scan.odb $(LANE_BUILD)/place.stamp
 
 lane-place: $(LANE_BUILD)/place.odb $(LANE_BUILD)/place.png
 
-$(LANE_BUILD)/place.def: $(LANE_BUILD)/place.odb
+$(LANE_BUILD)/place.def: $(LANE_BUILD)/place.odb ;
 
 # ----------------------------------------------------------------------------
 # Clock trees and repair
@@ -140,7 +140,7 @@ $(LANE_BUILD)/final.odb: $(LANE_BUILD)/$(LANE_FINAL_FROM).odb $(LANE_BUILD)/fina
 	$(call layout,flow/xtc_lane/final.tcl,$(LANE_BUILD)/logs/final.log)
 	@grep -E "^final: " $(LANE_BUILD)/logs/final.log
 
-$(LANE_BUILD)/final.def $(LANE_BUILD)/final.spef: $(LANE_BUILD)/final.odb
+$(LANE_BUILD)/final.def $(LANE_BUILD)/final.spef: $(LANE_BUILD)/final.odb ;
 
 $(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def flow/common/gds_merge.py
 	$(LAYOUT_PYTHON) flow/common/gds_merge.py --lyt $(shell tclsh flow/common/libs.tcl LYT) \
@@ -173,7 +173,7 @@ $(LANE_BUILD)/views/xtc_lane_%.lib: export VIEW_DIR    = views
 $(LANE_BUILD)/views/xtc_lane_%.lib: $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef flow/xtc_lane/views.tcl $(LANE_SDC)
 	$(call layout_view,flow/xtc_lane/views.tcl,$(LANE_BUILD)/logs/views_$*.log)
 
-$(LANE_BUILD)/views/xtc_lane.abstract.lef: $(LANE_BUILD)/views/xtc_lane_SS.lib
+$(LANE_BUILD)/views/xtc_lane.abstract.lef: $(LANE_BUILD)/views/xtc_lane_SS.lib ;
 
 # The supply wires of the top's trunk band over the lane row, track by track
 # in flow/xtc_top/trunk_band.tsv (scripts/trunk_band.py), which the top's grid
@@ -187,7 +187,7 @@ LANE_TRUNK_BAND := flow/xtc_top/trunk_band.tsv
 # row (flow/xtc_top/pdn.tcl), above the lane's origin
 LANE_GRID_STRAPS := VSS=50.706 VDD=52.114 VSS=57.810
 
-$(LANE_BUILD)/place_views/xtc_lane.abstract.lef: $(LANE_BUILD)/place_views/xtc_lane_SS.lib
+$(LANE_BUILD)/place_views/xtc_lane.abstract.lef: $(LANE_BUILD)/place_views/xtc_lane_SS.lib ;
 
 $(LANE_BUILD)/%/xtc_lane.lef: $(LANE_BUILD)/%/xtc_lane.abstract.lef scripts/lane_abstract.py $(LANE_TRUNK_BAND)
 	$(PYTHON) scripts/lane_abstract.py $< -o $@ --band $(LANE_TRUNK_BAND) $(LANE_GRID_STRAPS:%=--strap %)
