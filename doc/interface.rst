@@ -223,7 +223,7 @@ Reset               While asserted                               First access af
 ``core_rst_n``      a transfer can still be taken at the first   ready rises within 4 ``axi_clk`` cycles
                     ``axi_clk`` edge after the fall, or at the   after the pin rises, and the access
                     second if the fall lies within the setup     completes with OKAY and reset values.
-                    and hold window of the first. From that
+                    and hold window of the first. After that
                     edge awready, wready and arready are 0. A
                     read or complete write taken by then and
                     not yet answered is answered with SLVERR
