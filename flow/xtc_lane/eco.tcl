@@ -26,6 +26,23 @@ read_lane_constraints
 allow_hold_cells
 report_stage eco_start
 
+# The output port buffers drive the top's wires, the crossbar roots up to M6
+# among them, while the constraints load each output with 4 fF. Left free,
+# the setup repair of run record R18 took all 97 crossbar drivers from
+# BUFx6f down to BUFx2 and BUFx3, and the top then needed a root buffer on
+# 466 roots. They keep the size that placement gave them.
+set port_drivers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getInst] setDoNotTouch 1
+            incr port_drivers
+        }
+    }
+}
+puts "eco: $port_drivers output port drivers kept as placed"
+
 # ============================================================================
 # Repair rounds
 # ============================================================================
