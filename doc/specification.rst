@@ -278,26 +278,26 @@ gave exactly the same figures.
 
 The table below gives the latency in ``core_clk`` cycles with trim 0. Phase is the nominal delay of the
 ``laneN_clk`` edge after a ``core_clk`` edge at the pins, and Offset is the delay measured in the run at
-the simulator's 1 ps resolution. Read is the edge at which word n reaches ``eb_q``, as n plus that
-number. The bench moves a ``laneN_clk`` edge that falls within 1.5 ps of either ``core_clk`` edge 3 ps
-later, since events at one instant have no defined order without delays, so the phases of 0.0 ps and
-451.6 ps run 3 ps late.
+the simulator's 1 ps resolution. Word n is launched at the ``laneN_clk`` edge that follows ``core_clk``
+edge n by the phase, and Read is the edge at which it reaches ``eb_q``, as n plus that number. The bench
+moves a ``laneN_clk`` edge that falls within 1.5 ps of either ``core_clk`` edge 3 ps later, since events
+at one instant have no defined order without delays, so the phases of 0.0 ps and 451.6 ps run 3 ps late.
 
 ==========  ===========  ====  ======  ======  ======  ======  ======  ======  ======  ======
 Phase (ps)  Offset (ps)  Read  Lane 0  Lane 1  Lane 2  Lane 3  Lane 4  Lane 5  Lane 6  Lane 7
 ==========  ===========  ====  ======  ======  ======  ======  ======  ======  ======  ======
-0.0              2 to 4     6    9.26    9.26    9.26    9.26    9.26    9.26    9.26    9.26
-112.9        112 to 113     6    9.14    9.14    9.14    9.14    9.14    9.14    9.14    9.14
-225.8        225 to 226     6    9.02    9.02    9.02    9.02    9.02    9.02    9.02    9.02
-338.7        338 to 339     6    8.89    8.89    8.89    8.89    8.89    8.89    8.89    8.89
-451.6        454 to 455     6    8.76    8.76    8.76    8.76    8.76    8.76    8.76    8.76
-564.6        564 to 565     6    8.64    8.64    8.64    8.64    8.64    8.64    8.64    8.64
-677.5        677 to 678     6    8.52    8.52    8.52    8.52    8.52    8.52    8.52    8.52
-790.4        790 to 791     6    8.39    8.39    8.39    8.39    8.39    8.39    8.39    8.39
--10.0        -11 to -10     5    8.28    8.28    8.28    8.28    8.28    8.28    8.28    8.28
--5.0           -6 to -5     5    8.27    8.27    8.27    8.27    8.27    8.27    8.27    8.27
-5.0              4 to 5     6    9.26    9.26    9.26    9.26    9.26    9.26    9.26    9.26
-10.0            9 to 10     6    9.25    9.25    9.25    9.25    9.25    9.25    9.25    9.25
+0.0              2 to 4     5    9.26    9.26    9.26    9.26    9.26    9.26    9.26    9.26
+112.9        112 to 113     5    9.14    9.14    9.14    9.14    9.14    9.14    9.14    9.14
+225.8        225 to 226     5    9.02    9.02    9.02    9.02    9.02    9.02    9.02    9.02
+338.7        338 to 339     5    8.89    8.89    8.89    8.89    8.89    8.89    8.89    8.89
+451.6        454 to 455     5    8.76    8.76    8.76    8.76    8.76    8.76    8.76    8.76
+564.6        564 to 565     5    8.64    8.64    8.64    8.64    8.64    8.64    8.64    8.64
+677.5        677 to 678     5    8.52    8.52    8.52    8.52    8.52    8.52    8.52    8.52
+790.4        790 to 791     5    8.39    8.39    8.39    8.39    8.39    8.39    8.39    8.39
+-10.0        -11 to -10     4    8.28    8.28    8.28    8.28    8.28    8.28    8.28    8.28
+-5.0           -6 to -5     4    8.27    8.27    8.27    8.27    8.27    8.27    8.27    8.27
+5.0              4 to 5     5    9.26    9.26    9.26    9.26    9.26    9.26    9.26    9.26
+10.0            9 to 10     5    9.25    9.25    9.25    9.25    9.25    9.25    9.25    9.25
 ==========  ===========  ====  ======  ======  ======  ======  ======  ======  ======  ======
 
 The table below gives the latency after the lanes that reach ``eb_q`` one cycle before the latest lane

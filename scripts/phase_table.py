@@ -24,6 +24,10 @@ WINDOWS = ("trim0", "aligned")
 # and the simulator rounds every edge to 1 ps
 OFFSET_TOLERANCE_PS = 4.5
 
+# The bench numbers each word by the core_clk edge before the one that its
+# launch follows by the phase, so its read figure is one edge more than Read
+READ_FROM_BENCH = -1
+
 FIELDS = {
     "window": str, "lane": int, "phase": str, "offset_ps": str, "read": int, "trim": int,
     "word": int, "marked_ps": int, "det_q_ps": str, "det_q_cycles": float, "pin_ps": float,
@@ -212,7 +216,7 @@ def write_table(args, period_ns, rows, worst):
     untrimmed = []
     for phase in PHASES:
         cells = [f"{nominal_ps(phase, period_ns):.1f}", offsets(phase),
-                 span([rows[("trim0", phase, lane)]["read"] for lane in range(LANES)])]
+                 span([rows[("trim0", phase, lane)]["read"] + READ_FROM_BENCH for lane in range(LANES)])]
         cells += [f"{rows[('trim0', phase, lane)]['pin_cycles']:.2f}" for lane in range(LANES)]
         untrimmed.append(cells)
 
@@ -256,8 +260,9 @@ def write_table(args, period_ns, rows, worst):
     text += paragraph(
         "The table below gives the latency in ``core_clk`` cycles with trim 0. Phase is the nominal delay of"
         " the ``laneN_clk`` edge after a ``core_clk`` edge at the pins, and Offset is the delay measured in the"
-        " run at the simulator's 1 ps resolution. Read is the edge at which word n reaches ``eb_q``, as n plus"
-        f" that number.{moved_text}")
+        " run at the simulator's 1 ps resolution. Word n is launched at the ``laneN_clk`` edge that follows"
+        " ``core_clk`` edge n by the phase, and Read is the edge at which it reaches ``eb_q``, as n plus that"
+        f" number.{moved_text}")
     text += table(["Phase (ps)", "Offset (ps)", "Read"] + lane_titles, untrimmed)
     text += [""]
     text += paragraph(
