@@ -96,6 +96,11 @@ proc judge {name value} {
     }
 }
 
+proc figure_line {name value} {
+    global figures
+    lappend figures "$name $value"
+}
+
 # Worst slack in ps over every path group of the paths through the given
 # options, or an error where none is found
 proc worst {delay args} {
@@ -108,15 +113,32 @@ proc worst {delay args} {
 
 puts "flat_timing: mode $mode, corner $corner, $data"
 
-# Every endpoint has a check in both modes. An endpoint without one, such as
-# a scan input behind a clock gate that passes no edge, would drop out of
-# the worst paths below without a word.
-with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
-set unconstrained [string trim $unconstrained]
-if {$unconstrained ne ""} {
-    lappend misses "unconstrained_endpoints_${mode}_$corner: [lindex [split $unconstrained \n] 0]"
-    puts $unconstrained
+# Every endpoint has a check. An endpoint without one, such as a scan input
+# behind a clock gate that passes no edge, would drop out of the worst paths
+# below without a word. Input ports that drive nothing (the register map's
+# unused address and data bits) have no path, and in functional mode the
+# chains' first scan inputs, on the unconstrained scan_in ports, are not
+# used; shift mode times them.
+set unloaded {}
+foreach port [get_ports -filter "direction == input" *] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq "" || ![llength [get_pins -quiet -of_objects $net]]} {
+        dict set unloaded [get_full_name $port] 1
+    }
 }
+with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+set unconstrained {}
+foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name] || [dict exists $unloaded $name]} continue
+    if {$mode eq "func" && [string match */SI $name]} continue
+    lappend unconstrained $name
+}
+if {[llength $unconstrained]} {
+    lappend misses "unconstrained_endpoints_${mode}_$corner: [llength $unconstrained], first [lindex $unconstrained 0]"
+    puts [join $unconstrained \n]
+}
+figure_line unconstrained_endpoints_${mode}_$corner [llength $unconstrained]
 
 # In shift mode only the chains move. The scan flops' functional inputs keep
 # their checks there, since the kit's scan flops carry no condition on the
