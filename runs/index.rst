@@ -27,6 +27,7 @@ R14    `r14_via_extraction.rst`_              sign-off    +10.9     0         +9
 R15    `r15_fixed_span_trial.rst`_            detail rt   \-        \-        \-        4         0      \-          00d1ee9
 R16    `r16_lane_via_extraction.rst`_         sign-off    +2.7      0         +3.5      0         0      4,806.6     c7831b5
 R17    `r17_fixed_spans.rst`_                 sign-off    +33.2     0         +9.3      320       0      5,765.1     f74d7a8
+R18    `r18_core_reset_shift.rst`_            sign-off    +26.1     0         +7.2      58        0      5,639.9     8f236fd
 =====  =====================================  ==========  ========  ========  ========  ========  =====  ==========  ========
 
 .. _r01_lane_place.rst: r01_lane_place.rst
@@ -46,3 +47,4 @@ R17    `r17_fixed_spans.rst`_                 sign-off    +33.2     0         +9
 .. _r15_fixed_span_trial.rst: r15_fixed_span_trial.rst
 .. _r16_lane_via_extraction.rst: r16_lane_via_extraction.rst
 .. _r17_fixed_spans.rst: r17_fixed_spans.rst
+.. _r18_core_reset_shift.rst: r18_core_reset_shift.rst
