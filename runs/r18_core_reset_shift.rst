@@ -237,7 +237,20 @@ parasitics. The clocks, capture table, cell shares, drop sums and the four simul
 ``sim-phases`` regenerated the table of Specification 3.2 with the Read column named from its
 launching edge.
 
-8. Not run and open
+8. Clean checkout
+=================
+
+``make signoff`` ran on a clean clone of commit ed44366 with an empty build folder and HOME, in 67
+minutes. Both levels came out as this run's layouts: the lane's final DEF, GDS and views byte for
+byte, the top's final DEF byte for byte and its GDS equal in every layer and cell (KLayout's
+layout comparison; the files differ in their date records). Both whole runs ended SIGNOFF PASS,
+the lane with 27 checks and the top with 31, ``record`` 17 of 17 at each against the figures
+committed here; ``lock`` was not applicable there, since the clone stands apart from the locked
+limits, and passed in the runs above. The own checks passed nine of ten with ``check-coupling``
+failing as listed, so the command ended with an error from that last step. ``make handoff`` then
+wrote the integrator's folder, 29 files (``commit ed4436685a7c, tree clean``).
+
+9. Not run and open
 ===================
 
 - The check that a write taken during a core reset does not land has not been seen to fail, since
@@ -249,6 +262,4 @@ launching edge.
   (``tb/mutants.rst``, section 5).
 - The crossbar hop with the trunks' coupling doubled still misses on five hops (``check-coupling``,
   in ``signoff/pending``).
-- ``make signoff`` and ``make handoff`` were not run from a clean checkout, and each level's final
-  layout was built once. The lane of 6543a9c, before its output buffers were kept, was built twice,
-  in the main build folder and in an empty one, with the same final DEF, GDS and views.
+- ``make signoff`` ends with an error from its last step while ``check-coupling`` fails.

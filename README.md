@@ -26,8 +26,10 @@ runs with `--record` end SIGNOFF PASS: the lane with 27 checks, setup +2.87 ps a
 and the top with 31 checks, setup +26.11 ps and hold +7.25 ps in every mode and corner, drop 1.54%
 on VDD and 1.46% on VSS. As extracted every crossbar hop meets, by +62.4 ps at worst; with the
 trunks' coupling doubled 5 of the 56 hops miss, by 58.7 ps at worst (lane 5 to 0) and 183.3 ps in
-sum (`check-coupling`, listed below). Release 1.2 was not made (R17), and `make signoff`
-and `make handoff` have not been run from a clean checkout of main.
+sum (`check-coupling`, listed below). Release 1.2 was not made (R17). `make signoff` on a clean
+checkout of commit ed44366 rebuilt both levels to these layouts byte for byte (the top's GDS equal
+but for its date records) and ended SIGNOFF PASS at both, and `make handoff` wrote the integrator's
+folder (R18, section 8).
 
 **Release 1.1 is commit 8224056** ([doc/release.rst](doc/release.rst) section 5), and both levels
 reach SIGNOFF PASS on it: top setup +10.87 ps and hold +9.90 ps, drop 1.59% / 1.44% (R14). `make
@@ -90,6 +92,10 @@ Closed:
   so the command ends with an error from its last step; `make handoff` then wrote 29 files; the
   release runs (`--release`) in the same checkout ended SIGNOFF PASS at both levels (lane 28
   checks, top 32).
+- `make signoff` from a clean checkout of ed44366 (empty build folder and HOME, 67 minutes): both
+  levels rebuilt to R18's final DEFs byte for byte, both whole runs SIGNOFF PASS (lane 27 checks,
+  top 31, record 17 of 17 each), own checks nine of ten with `check-coupling` failing as listed;
+  `make handoff` then wrote 29 files (R18, section 8).
 - CI (`.ci/run`) on a clean clone of commit 8f236fd with an empty HOME: 6 passed, 0 failed, 15
   minutes; none of the later commits changes a file that CI reads (documents, run records, sign-off
   figures, the phase table's generator, flat timing and `tools/README.rst`).
@@ -109,8 +115,8 @@ Open (each in `signoff/pending`, or the testbench's mutant results):
 - The check that a write taken during a core reset does not land has not been seen to fail, since
   no register file at hand lets such a write land (R18).
 - The lane's planned clock arrivals are not built (R13, section 3).
-- `make signoff` and `make handoff` have not been run from a clean checkout of main; `make signoff`
-  ends with an error from its last step while `check-coupling` fails.
+- `make signoff` ends with an error from its last step while `check-coupling` fails; both levels'
+  sign-off steps in it pass.
 - Top mutant survivors 7, 8 and 94 (93 in the draw after the register-file repair): no port-level
   case catches them, and none has a complete ports-only equivalence proof (7's whole-top proof did
   not finish; 8 and 94 are proven on their units only). Survivor 102 of that draw is argued
