@@ -96,9 +96,9 @@ Closed:
   levels rebuilt to R18's final DEFs byte for byte, both whole runs SIGNOFF PASS (lane 27 checks,
   top 31, record 17 of 17 each), own checks nine of ten with `check-coupling` failing as listed;
   `make handoff` then wrote 29 files (R18, section 8).
-- CI (`.ci/run`) on a clean clone of commit 8f236fd with an empty HOME: 6 passed, 0 failed, 15
-  minutes; none of the later commits changes a file that CI reads (documents, run records, sign-off
-  figures, the phase table's generator, flat timing and `tools/README.rst`).
+- CI (`.ci/run`) on a clean clone of commit c3e30dc with an empty HOME: 6 passed, 0 failed, 12
+  minutes (on 8f236fd, before the run records: 6 of 6 in 15 minutes); the later commits change this
+  README only.
 
 Open (each in `signoff/pending`, or the testbench's mutant results):
 - The crossbar hop with the trunks' coupling doubled misses on 5 of 56 hops, by 58.7 ps at worst
