@@ -41,7 +41,7 @@ R18: both levels were laid out again. Every figure below names the run that made
 (records in [runs/](runs/index.rst)), and every open item stands in
 [signoff/pending](signoff/pending).
 
-The RTL was frozen at commit cf46764 and has changed since only in the register file's view of the
+The RTL was frozen at commit cf46764 and has changed since only in the register file's handling of the
 core reset (commit c362065, R18). The outline is frozen with it: the top 772.416 x 137.970 um and the
 lane 85.968 x 92.880 um (specification, section 8.1), also goals on die area in the locked limits.
 
